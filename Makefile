@@ -24,50 +24,78 @@ SDC = flow/rast_flow.sdc constraints/rast_func.sdc
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.rpt $(REPORTS)/place_drop.rpt
-
-# Each stage is cleared and redone when its sources or scripts change. Only synthesis
-# goes through the flow's own dependencies, since a later stage that found the netlist
-# stale would synthesize again with the placement cell list.
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(DESIGN_CONFIG) flow/synth.mk
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
-	tclsh flow/cell_count.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk flow/setup.tcl flow/die.tcl flow/scan_swap.tcl \
-		flow/hierarchy.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.tcl
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_floorplan
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=2_pin_order run
-
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/place.tcl
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_place
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
-
-$(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb flow/place_report.tcl
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report run
-
-$(REPORTS)/place_drop.rpt: $(RESULTS)/3_place.odb flow/pdn_drop.tcl
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/pdn_drop.tcl RUN_LOG_NAME_STEM=3_place_drop run
-
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_macros.tcl flow/cts.tcl flow/slack_report.tcl
+# Each stage is cleared and redone when the content of its sources or scripts changes
+# (scripts/stamp.sh keeps one SHA-256 for each stage in STAMPS), or when the stage before
+# it was redone. Only synthesis goes through the flow's own dependencies, since a later
+# stage that found the netlist stale would synthesize again with the placement cell list.
+STAMPS = $(WORK_HOME)/stamps
+STAMP_synth = $(RTL) $(SDC) $(DESIGN_CONFIG) flow/synth.mk flow/cell_count.tcl
+STAMP_floorplan = flow/floorplan.mk flow/setup.tcl flow/die.tcl flow/scan_swap.tcl flow/hierarchy.tcl \
+	flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.tcl
+STAMP_place = flow/place.mk flow/scan_lib.tcl flow/scan_stitch.tcl flow/place.tcl
+STAMP_place_report = flow/place_report.tcl constraints/rast_func.sdc
+STAMP_place_drop = flow/pdn_drop.tcl
+STAMP_cts = flow/cts.mk flow/cts_macros.tcl flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl \
+	flow/slack_report.tcl
+STAMP_grt = flow/grt.mk flow/global_route.tcl
+STAMP_route =
+STAMP_final = flow/final.mk flow/final_report.tcl flow/slack_report.tcl
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sha
+$(STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ '$(FLOW_HOME) $(DONT_USE) $(SYNTH_DONT_USE)' $(STAMP_$*)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	tclsh flow/cell_count.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_floorplan
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/pin_order.tcl RUN_LOG_NAME_STEM=2_pin_order run
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_place
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+
+$(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb $(STAMPS)/place_report.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report run
+
+$(REPORTS)/place_drop.rpt: $(RESULTS)/3_place.odb $(STAMPS)/place_drop.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/pdn_drop.tcl RUN_LOG_NAME_STEM=3_place_drop run
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_cts
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt.mk flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.mk flow/final_report.tcl flow/slack_report.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+
+# hand-off views, each timing corner in a run of its own
+VIEWS = $(RESULTS)/views
+.PHONY: views
+views: $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib handoff/rast_pin_order.csv
+
+$(VIEWS)/rast_%.lib: $(RESULTS)/6_final.gds flow/views.tcl
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEW_CORNER=$* RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_$* run
+
+handoff/rast_pin_order.csv: $(RESULTS)/2_floorplan.odb
+	cp $(RESULTS)/rast_pin_order.csv $@
 
 # Signoff runs whole on the layout, then the project's own checks. A failing item that
 # signoff/pending lists leaves the verdict open.

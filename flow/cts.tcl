@@ -57,6 +57,7 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 source $::env(RAST_SDC)
 set_propagated_clock [all_clocks]
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 set ::slack_stage "cts, before repair"
 source flow/slack_report.tcl
