@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: flow/signoff.sh [WORK_HOME [OUT [CORES]]]
 # Runs signoff whole on the flow's results, then the project's own checks, and ends with
-# one verdict line. A failing own check is open when signoff/pending holds its key.
+# one line that joins signoff's verdict with theirs. A failing own check is open when signoff/pending holds its key.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -51,11 +51,7 @@ check fanout scripts/check_fanout.tcl "$results/6_final.odb"
 # The floorplan check holds the starting utilization, which the tree and the hold buffers
 # raise by about four points, so it reads the placed database.
 check floorplan scripts/check_floorplan.tcl "$results/3_place.odb" -config flow/config.mk
-if [ -x scripts/scan_shift.sh ]; then
-  check scan_shift scripts/scan_shift.sh "$results/6_final.v"
-else
-  echo "scan_shift   none  scripts/scan_shift.sh is not there yet"
-fi
+check scan_shift scripts/scan_shift.sh "$results/6_final.v"
 
 # verdict
 for key in $stale; do
@@ -73,11 +69,12 @@ case "$whole" in
     ;;
 esac
 echo "signoff run: ${whole:-no verdict} (see $out)"
+# The last line joins the two: signoff's verdict as printed, and the own checks.
 if [ "$signed" = fail ] || [ -n "$failed$stale" ]; then
-  echo "SIGNOFF FAIL${failed:+, own checks failing:$failed}"
+  echo "make signoff: fail; own checks failing:${failed:- none}${stale:+, stale pending rows:$stale}"
   exit 1
 elif [ "$signed" = open ] || [ -n "$opened" ]; then
-  echo "SIGNOFF OPEN${opened:+, own checks open:$opened}"
+  echo "make signoff: open; own checks open:${opened:- none}"
 else
-  echo "SIGNOFF PASS"
+  echo "make signoff: pass; signoff passed and every own check passed"
 fi

@@ -54,3 +54,41 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings (doc/specification.rst, section Clocks and resets; doc/interface.rst,
+# section Ring commit handshake)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage1"]
+modes = ["func"]
+reason = "the core reset is asynchronous to clk; its two-stage synchronizer asserts and releases it on clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.sync_stage1"]
+modes = ["func"]
+reason = "the ring reset is asynchronous to ring_clk; its two-stage synchronizer asserts and releases it on ring_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_cfg_req", "u_cfg_cdc.core_ack"]
+reason = "the commit request and its acknowledge are four-phase handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.fill_overflow", "u_cfg_cdc.format_error", "u_cfg_cdc.start_overrun", "u_cfg_cdc.core_in_reset"]
+reason = "sticky status flags and the core-reset level, each read by the ring as an independent level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.tile_count_gray"]
+reason = "Gray-coded tile count, one bit changing per completed tile; the bench's core_reset run reads it back to back while tiles complete and checks each value against the count before and after the read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_corr", "u_ring.ring_radius", "u_ring.ring_enable", "u_ring.ring_clear_status"]
+to = ["u_cfg_cdc.cfg_corr", "u_cfg_cdc.cfg_radius", "u_cfg_cdc.cfg_enable", "u_cfg_cdc.clear_status_copy"]
+gated_by = ["u_cfg_cdc.u_request_sync.sync_stage2"]
+reason = "the ring holds the shadow bundle while its commit request is high; the core copies it through a clock gate opened only by the synchronized request"
