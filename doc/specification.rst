@@ -592,8 +592,12 @@ of 12,436 / 0.53 = 23,464 um², about 217 x 108 um. The first synthesis gave
 221.4 x 110.7 um at 2:1. The flow (``flow/die.tcl``) takes the smallest
 outline on the row and site grid at or under 53% from the synthesized area,
 which is a die of 226.80 x 113.40 um with a core of 224.64 x 111.24 um inset
-by 1.08 um (52.0% at synthesis, run place-1). The outline is fixed at RTL
-freeze.
+by 1.08 um (52.0% at synthesis, run place-1).
+
+The RTL is frozen, and the outline with it. The die is 226.80 x 113.40 um
+(25,719 um²) and the core 224.64 x 111.24 um (24,989 um²), both set in
+``flow/floorplan.mk``. A later RTL change needs a reason from a report, a
+review or a failing test, and the commit that makes it names that reason.
 
 The data flows west to east, and each group of macros lies beside the logic
 that it feeds, in the manner of the processing-element arrays fed from

@@ -1,3 +1,6 @@
+# outline frozen with the RTL, as die.tcl derived it for 53% from the frozen synthesis
+export DIE_AREA = 0 0 226.800 113.400
+export CORE_AREA = 1.080 1.080 225.720 112.320
 export FLOORPLAN_UTILIZATION = 53
 export PRE_FLOORPLAN_TCL = flow/die.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
