@@ -108,6 +108,11 @@ signoff: $(RESULTS)/6_final.gds
 clean:
 	rm -rf $(WORK_HOME)
 
+# hand-off latency record from the bench with its probe
+.PHONY: latency-record
+latency-record:
+	python3 scripts/latency_record.py --out handoff/latency_record.csv
+
 # checks
 .PHONY: ci sim placed-netlist
 ci:

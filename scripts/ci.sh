@@ -29,6 +29,14 @@ step function signoff run signoff/rast.toml --only lock,design,bench,coverage,mu
 step model python3 model/check_model.py
 step xcheck scripts/xcheck.sh
 
+# the latency record measured again, and compared with the committed one
+latency_check() {
+  mkdir -p build/ci
+  python3 scripts/latency_record.py --out build/ci/latency_record.csv &&
+    diff handoff/latency_record.csv build/ci/latency_record.csv
+}
+step latency latency_check
+
 # the flow through placement, then the placed design against its constraints and targets
 step place make place NUM_CORES="$cores"
 step early signoff run signoff/rast.toml --early "$results/3_place.odb" -j "$cores" --out build/signoff/ci-early
