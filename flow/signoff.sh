@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: flow/signoff.sh [WORK_HOME [OUT [CORES]]]
+# usage: flow/signoff.sh [WORK_HOME [OUT [CORES]]]; SIGNOFF_ARGS adds options (--record)
 # Runs signoff whole on the flow's results, then the project's own checks, and ends with
 # one line that joins signoff's verdict with theirs. A failing own check is open when signoff/pending holds its key.
 set -u
@@ -14,7 +14,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # signoff first, since it empties its folder
 mkdir -p "$(dirname "$out")"
-signoff run signoff/rast.toml -D flow="$work" --out "$out" -j "$cores" 2>&1 | tee "$out.log"
+signoff run signoff/rast.toml -D flow="$work" --out "$out" -j "$cores" ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
 whole=$(grep '^SIGNOFF ' "$out.log" | tail -n 1)
 own=$out/own
 mkdir -p "$own"

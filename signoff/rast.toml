@@ -92,3 +92,14 @@ from = ["u_ring.ring_corr", "u_ring.ring_radius", "u_ring.ring_enable", "u_ring.
 to = ["u_cfg_cdc.cfg_corr", "u_cfg_cdc.cfg_radius", "u_cfg_cdc.cfg_enable", "u_cfg_cdc.clear_status_copy"]
 gated_by = ["u_cfg_cdc.u_request_sync.sync_stage2"]
 reason = "the ring holds the shadow bundle while its commit request is high; the core copies it through a clock gate opened only by the synchronized request"
+
+# outline frozen with the RTL (doc/specification.rst, section Floorplan and clocking)
+[[goal]]
+figure = "die_width_um"
+min = 226.8
+max = 226.8
+
+[[goal]]
+figure = "die_height_um"
+min = 113.4
+max = 113.4
