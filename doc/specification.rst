@@ -623,8 +623,10 @@ block-matching algorithm (chapter 6).
 
 Each strip of rows beside a macro, each channel and the columns at the west
 and east edges are at least 14 um wide, because narrower rows get no taps.
-The bin store is 63.6 um tall, which leaves 44.4 um of rows below it, and the
-tile buffers are 84 um tall, which leaves about 24 um below them. Across the
+The bin store is 65.76 um tall (42.0 um and 21.6 um macros with a 2.16 um gap,
+since abutted banks break M4 spacing at the edge bank's lowest pin), which
+leaves 45.48 um of the 111.24 um core height for rows below it. The tile
+buffers are 84 um tall, which leaves 27.24 um below them. Across the
 bin store, two 16.72 um columns with a 14 um channel and a 14 um west column
 take at least 61.4 um. The tile buffers take as much at the east, which
 leaves about 94 um of the width for the lanes.

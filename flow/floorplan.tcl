@@ -50,10 +50,13 @@ set tile0 [dict get $macros u_tile0]
 set tile1 [dict get $macros u_tile1]
 
 # bin store, edge bank above feature bank, two columns facing the channel
+# Abutted, the edge bank's lowest M4 pin lies 0.048 um above the feature bank's M4
+# obstruction, which breaks M4 spacing (route-2), so the banks stand one grid step apart.
 set bin_west_x [on_site_grid [expr { $core_left + $edge_column }] $core_left $site up]
 set bin_east_x [on_site_grid [expr { $bin_west_x + [macro_width $edge0] + $bin_channel }] $core_left $site up]
+set bank_gap 2.16
 set edge_y [expr { $core_top - [macro_height $edge0] }]
-set feat_y [expr { $edge_y - [macro_height $feat0] }]
+set feat_y [expr { $edge_y - $bank_gap - [macro_height $feat0] }]
 place_macro -macro_name [$edge0 getName] -location [list $bin_west_x $edge_y] -orientation MY
 place_macro -macro_name [$feat0 getName] -location [list $bin_west_x $feat_y] -orientation MY
 place_macro -macro_name [$edge1 getName] -location [list $bin_east_x $edge_y] -orientation R0
