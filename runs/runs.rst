@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean work folder. Timing is setup at
+Each row is one run of the flow, from a clean work folder unless it says otherwise. Timing is setup at
 the slow corner in ``func`` mode, with 5% OCV and 30 ps uncertainty; before the
 clock tree the clocks are ideal and the parasitics are placement estimates.
 Figures that rest on the SRAM macros' typical-only timing are estimates.
@@ -39,3 +39,13 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - 15,562 after the router's first pass, 1,409 after the second
      - 9,586 cells after hold repair (7,640 hold buffers), 4,936 macros
      - ``route-1.rst``
+   * - route-2
+     - 8f9b79b
+     - final report and GDS, from the placement of place-1
+     - +24.2 extracted (slow); +206.2 (fast)
+     - 0
+     - +3.2 extracted (fast); +18.4 (slow)
+     - 0
+     - 2 router markers (M4 spacing at the bin store pins)
+     - 9,334 cells (2,813 hold buffers), 4,936 macros
+     - ``route-2.rst``
