@@ -32,25 +32,29 @@ proc chain_head { index } {
 }
 
 # The pin that the last register's output joins: the port, or the input of the first of
-# the buffers that the flow put ahead of it.
+# the buffers that the flow put ahead of it. The walk stops at a net with other loads,
+# since repair may have buffered the old last register's output for its logic too.
 proc chain_tail { index } {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm "scan_out\[$index\]"]
-  set net [$bterm getNet]
-  set tail [list bterm $bterm]
+  set tail [$block findBTerm "scan_out\[$index\]"]
+  set net [$tail getNet]
+  set ports 1
   while { 1 } {
     set driver ""
+    set other_loads [expr { [llength [$net getBTerms]] - $ports }]
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] && $iterm ne $tail } {
+        incr other_loads
       }
     }
-    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    if { $other_loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
       return $tail
     }
-    set input [$driver findITerm A]
-    set tail [list iterm $input]
-    set net [$input getNet]
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+    set ports 0
   }
 }
 
@@ -60,9 +64,30 @@ proc restitch { chain index } {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
-  lassign [chain_tail $index] kind pin
+  set pin [chain_tail $index]
   $pin disconnect
+  if { [string match *dbBTerm* $pin] } {
+    set pin [port_buffer $pin $index]
+  }
   $pin connect $previous
+}
+
+# The port took the old last register's net along with its logic, so it gets a buffer
+# of its own, placed at the pin for detailed_placement to legalize.
+proc port_buffer { bterm index } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm connect $net
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr { max([$core xMin], min([$pin_box xMin], [$core xMax] - [$master getWidth])) }]
+  set y [expr { max([$core yMin], min([$pin_box yMin], [$core yMax] - [$master getHeight])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 # registers by leaf net; the leaves ordered by their drivers' places
