@@ -65,8 +65,13 @@ proc restitch { chain index } {
     set previous [output_net $inst]
   }
   set pin [chain_tail $index]
+  set old [$pin getNet]
   $pin disconnect
   if { [string match *dbBTerm* $pin] } {
+    # a net left behind keeps no port's name, or the netlist would join it to the port
+    if { [$old getName] eq [$pin getName] } {
+      $old rename "scan_out_logic_$index"
+    }
     set pin [port_buffer $pin $index]
   }
   $pin connect $previous
@@ -78,7 +83,10 @@ proc port_buffer { bterm index } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
-  set net [odb::dbNet_create $block "scan_out_port_$index"]
+  set net [odb::dbNet_create $block [$bterm getName]]
+  if { $net eq "NULL" } {
+    utl::error FLW 792 "a net named [$bterm getName] is left on logic"
+  }
   $bterm connect $net
   [$buffer findITerm Y] connect $net
   set core [$block getCoreArea]
