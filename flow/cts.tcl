@@ -27,30 +27,46 @@ while { [llength $pending] > 0 } {
   }
 }
 
-# each SRAM clock pin joins the nearest leaf with room for one more sink
+# Each SRAM clock pin gets a leaf buffer of its own, driven from the net that feeds the
+# nearest leaf buffer, so that it is clocked at the depth of its registers. Hung on a
+# full leaf, the pin's load took that leaf's slew to 76 ps at TT (route-2).
+set index 0
 foreach entry $::macro_clock_pins {
   set iterm [lindex $entry 0]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best NULL
   set best_distance 0
   foreach net $leaves {
-    if { [$net getITermCount] >= 24 } {
-      continue
-    }
     foreach driver [$net getITerms] {
-      if { [$driver isOutputSignal] } {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $best eq "NULL" || $distance < $best_distance } {
-          set best $net
-          set best_distance $distance
-        }
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if { [$parent getITermCount] >= 24 } {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best eq "NULL" || $distance < $best_distance } {
+        set best $parent
+        set best_distance $distance
       }
     }
   }
-  $iterm connect $best
-  utl::info FLW 782 "[[$iterm getInst] getName]/clk on [$best getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set core [$block getCoreArea]
+  $buffer setLocation [expr { max([$core xMin], min($pin_x, [$core xMax] - [$master getWidth])) }] \
+    [expr { max([$core yMin], min($pin_y, [$core yMax] - [$master getHeight])) }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 782 "[[$iterm getInst] getName]/clk on its own buffer from [$best getName],\
+    [format %.1f [ord::dbu_to_microns $best_distance]] um from the nearest leaf buffer"
+  incr index
 }
 
 # budgets and latencies from the built tree
