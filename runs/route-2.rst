@@ -76,3 +76,49 @@ this layout keeps the two markers and is not the one to sign off.
 
 The routed layout, 65,330 cells (9,334 um²) with 2,813 hold buffers and 1,703
 clock tree cells, is ``route-2.png``.
+
+Sign-off
+--------
+
+``make signoff`` ran whole on this layout (signoff 1.6d, 3 threads, 59
+minutes). 19 checks passed, among them DRC, LVS, placement, grid, macros,
+crossings, parasitics, corners, constraints, exceptions, the bench, coverage
+and mutants, and every own check (four-state simulation, SLVT share 0.4%,
+largest fanout 24, floorplan targets, scan shift through all 9,126 scan
+flip-flops). Setup slack in ``func`` at SS was +21.9 ps. The failures and
+their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause and fix
+   * - equiv, rtl, gatesim, power, ir
+     - 21 registers' next states differ; the bench fails on the final netlist
+     - The restitch walked back from each scan output through a repair
+       buffer that also fed logic, and gave that logic to the new chain end.
+       The walk now stops at a net with other loads (commit c1993e5), and
+       the net left behind gives up the port's name (commit 377c115).
+   * - electrical
+     - ``scan_out[0]``, ``[1]``, ``[2]`` and ``[7]`` meet logic with no buffer
+     - Each scan output now gets a buffer of its own after the restitch.
+   * - slack
+     - hold in ``shift`` at SS, -52.7 ps from ``rst_n`` to the first
+       synchronizer stage
+     - Shift mode times the resets as plain inputs, while the flow's SDC had
+       no hold check on them. The flow SDC now repairs them (commit c1993e5).
+   * - clocks
+     - slew of 76.2 ps at TT on seven clock pins (limit 60 ps)
+     - An SRAM clock pin joined a full leaf. Each SRAM clock pin now has a
+       leaf buffer of its own (commit ea1d8db).
+   * - routing
+     - the two M4 spacing markers at the bin store
+     - The banks stand 2.16 um apart (commit 0cc6694).
+   * - record
+     - no row in ``runs/signoff.csv``
+     - The next whole run is made with ``--record``.
+
+The scan shift simulation passed on this netlist although its logic was
+wrong, since it only shifts the chains. The equivalence check is what caught
+the fault.
