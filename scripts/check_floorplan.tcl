@@ -67,14 +67,20 @@ proc report {target passed text} {
 # flow settings
 set settings {}
 set layer_faults {}
-if {[file readable $config]} {
-  set handle [open $config]
+# the configuration and the stage files it includes
+proc read_settings {file} {
+  set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(\S+)} $line -> key value]} {
-      dict set settings $key $value
+    if {[regexp {^\s*include\s+(\S+)} $line -> included] && [file readable $included]} {
+      read_settings $included
+    } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(\S+)} $line -> key value]} {
+      dict set ::settings $key $value
     }
   }
   close $handle
+}
+if {[file readable $config]} {
+  read_settings $config
   foreach {key wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
     if {$value ne $wanted} {

@@ -10,13 +10,29 @@ passed=0
 failed=0
 missed=()
 
+# A failing step whose name is a key in signoff/pending is an open item: it still runs
+# and prints, and the run fails if it passes while its row stands.
+open_items=()
+pending_key() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: PASS"
+    if pending_key "$name"; then
+      failed=$((failed + 1))
+      missed+=("$name (passes, so its row in signoff/pending must go)")
+      echo "== $name: PASS, but listed in signoff/pending"
+    else
+      passed=$((passed + 1))
+      echo "== $name: PASS"
+    fi
+  elif pending_key "$name"; then
+    open_items+=("$name")
+    echo "== $name: OPEN (signoff/pending)"
   else
     failed=$((failed + 1))
     missed+=("$name")
@@ -40,7 +56,7 @@ step latency latency_check
 # the flow through placement, then the placed design against its constraints and targets
 step place make place NUM_CORES="$cores"
 step early signoff run signoff/rast.toml --early "$results/3_place.odb" -j "$cores" --out build/signoff/ci-early
-step floorplan scripts/check_floorplan.tcl "$results/3_place.odb"
+step floorplan scripts/check_floorplan.tcl "$results/3_place.odb" -config flow/config.mk
 step fanout scripts/check_fanout.tcl "$results/3_place.odb"
 step netlist make placed-netlist NUM_CORES="$cores"
 step vt python3 scripts/check_vt.py "$results/3_place.v"
@@ -48,5 +64,8 @@ step vt python3 scripts/check_vt.py "$results/3_place.v"
 if ((failed)); then
   echo "ci: failed steps: ${missed[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+if ((${#open_items[@]})); then
+  echo "ci: open items listed in signoff/pending: ${open_items[*]}"
+fi
+echo "ci: $passed passed, ${#open_items[@]} open, $failed failed"
 ((failed == 0))
