@@ -49,3 +49,13 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - 2 router markers (M4 spacing at the bin store pins)
      - 9,334 cells (2,813 hold buffers), 4,936 macros
      - ``route-2.rst``
+   * - route-3
+     - 8f9b79b
+     - GDS and whole sign-off, clean checkout (tree stage onward at ea1d8db)
+     - +25.6 sign-off
+     - 0
+     - +2.2 sign-off
+     - 0
+     - 0
+     - 9,326 cells (2,634 hold buffers), 4,936 macros
+     - ``route-3.rst``
