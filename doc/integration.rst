@@ -12,7 +12,7 @@ Outline and pins
 
 The die is 226.80 x 113.40 um with the long side west to east, and the core is
 inset by 1.08 um on every side. The outline was set from the first synthesis
-(run place-1) and is fixed at RTL freeze.
+(run place-1) and was frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
