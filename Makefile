@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 RTL = $(wildcard rtl/*.sv)
 SDC = flow/rast_flow.sdc constraints/rast_func.sdc
 
-.PHONY: synth floorplan place cts grt route final signoff clean
+.PHONY: synth floorplan place cts grt droute route final signoff clean
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.odb
@@ -26,6 +26,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.rpt $(REPORTS)/place_drop.rpt
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
+droute: $(RESULTS)/5_3_fillcell.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
@@ -44,6 +45,7 @@ STAMP_cts = flow/cts.mk flow/cts_macros.tcl flow/cts.tcl flow/scan_lib.tcl flow/
 	flow/slack_report.tcl
 STAMP_grt = flow/grt.mk flow/global_route.tcl
 STAMP_route =
+STAMP_eco = flow/eco.mk flow/eco.tcl flow/slack_report.tcl
 STAMP_final = flow/final.mk flow/final_report.tcl flow/slack_report.tcl
 
 .PHONY: FORCE
@@ -79,8 +81,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish

@@ -31,4 +31,5 @@ include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk
 include flow/grt.mk
+include flow/eco.mk
 include flow/final.mk

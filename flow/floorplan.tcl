@@ -27,13 +27,14 @@ proc macro_height { inst } {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
-# Rows narrower than 14 um get no taps, so the west column, the channels and the east
-# column are all wider than that. Macro pins are on their west edge, and MY turns them
-# east. Origins are rounded outwards to the site grid, and place_macro then puts the
-# pins on M4 tracks.
-set edge_column 14.04
+# Rows narrower than 14 um get no taps. The columns and channels are that wide once the
+# row halos of 2.16 um are taken off each macro side. Macro pins are on their west edge,
+# and MY turns them east. Origins are rounded outwards to the site grid, and place_macro
+# then puts the pins on M4 tracks.
+set row_halo $::env(MACRO_ROWS_HALO_X)
+set edge_column [expr { 14.26 + $row_halo }]
 set bin_channel 19.44
-set tile_channel 16.2
+set tile_channel [expr { 14.26 + 2 * $row_halo }]
 set site [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 proc on_site_grid { x origin site direction } {

@@ -4,17 +4,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid: M1 and M2 rails, M5 to M7 straps, and M8 and M9 straps that carry
-# the block's supply pins. The pitches are the widest that kept the estimated drop under
-# 3% per rail (place_drop.rpt, 2.2%). Twice the pitch on M5 left the rows of the bin
-# store channel fed from one strap (3.6%), on M6 gave 4.5% and on M7 3.5%.
+# core grid: M1 and M2 rails, M5 to M7 straps, and M8 and M9 straps that carry the
+# block's supply pins. The pitches follow the drop estimate (doc/specification.rst,
+# section Floorplan and clocking).
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -25,8 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The SRAM supply pins are M4 stripes across the macro. M5 straps cross them and meet
-# the M6 straps above.
+# SRAM grid: each macro's M4 supply stripes are crossed by dense M5 straps, which M6 and
+# M7 straps over the macro take straight up to the M8 straps, so that no macro current
+# runs sideways through the core's M6 and M7.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -36,7 +36,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo {2.16 1.08 2.16 1.08} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}

@@ -84,3 +84,9 @@ max = 6200
 figure = "bench_pass_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 226.80 x 113.40 um, 2:1, about 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25700
+max = 25720

@@ -1,0 +1,297 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(LAYER_PARASITICS_FILE)
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set corners {slow fast}
+foreach corner $corners {
+  if { $corner ni [sta::scenes] } {
+    utl::error FLW 800 "corner $corner is not defined (CORNERS is '[sta::scenes]')"
+  }
+}
+
+# parasitics from the routed wires, read for each corner
+proc read_extracted { name } {
+  set spef $::env(OBJECTS_DIR)/eco_$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# worst slack at each corner and the design rule counts
+proc eco_figures { name } {
+  set figures [dict create]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set slack [sta::worst_slack_scene $scene $side]
+      # an unconstrained corner reads as an infinite slack
+      if { abs($slack) >= 1.0 } {
+        utl::error FLW 801 "$name: no $check path is timed at the $corner corner"
+      }
+      dict set figures "$corner $check" [format %.1f [sta::time_sta_ui $slack]]
+    }
+  }
+
+  # The counts below crash OpenSTA until a check report has built the fanout checks.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS_DIR)/eco_checks_$name.rpt
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  return $figures
+}
+
+define_process_corner -ext_model_index 0 X
+read_extracted before
+
+# The block's SDC finds its port budgets from the built tree, so it is read once the
+# extracted parasitics are in.
+set ::clock_tree_built 1
+source $::env(RAST_SDC)
+set_propagated_clock [all_clocks]
+
+set ::slack_stage "eco, before"
+source flow/slack_report.tcl
+set before [eco_figures before]
+
+# master, place and connections of every cell, to find what the repairs changed
+proc cell_states { block } {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+remove_fillers
+set original [cell_states $block]
+
+# repair
+global_route -start_incremental
+repair_design -verbose
+# Rebuffering on a routed database builds its trees from the global routes read back
+# from the guides, and stopped on one of them with RSZ-0074, so setup is repaired
+# without new buffers.
+repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name] } {
+    continue
+  }
+  if { [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets on every cell that was added, removed, resized, moved or reconnected
+set placed [cell_states $block]
+set added 0
+set removed 0
+set resized 0
+set touched [dict create]
+dict for {name state} $placed {
+  if { [dict exists $original $name] } {
+    set old [dict get $original $name]
+    if { $state eq $old } {
+      continue
+    }
+    if { [lindex $state 0] ne [lindex $old 0] } {
+      incr resized
+    }
+    foreach {pin net} [lindex $old 3] {
+      dict set touched $net 1
+    }
+  } else {
+    incr added
+  }
+  foreach {pin net} [lindex $state 3] {
+    dict set touched $net 1
+  }
+}
+dict for {name state} $original {
+  if { ![dict exists $placed $name] } {
+    incr removed
+    foreach {pin net} [lindex $state 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set rerouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    lappend rerouted $net
+  }
+}
+utl::info FLW 802 "$added cells added, $removed removed, $resized resized,\
+  [llength $rerouted] nets to route again"
+
+foreach net $rerouted {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# detailed route, with the arguments of the flow's own routing step
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append arguments " -verbose 1"
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+  set arguments $::env(DETAILED_ROUTE_ARGS)
+} else {
+  lappend arguments -drc_report_iter_step 5
+}
+set arguments [concat [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log] $arguments]
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, when a
+# new neighbour takes the access point that its old wire used. That net's wire is
+# destroyed as well and the routing is run again.
+proc route_eco { arguments } {
+  set block [ord::get_db_block]
+  set cleared {}
+  while { 1 } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$arguments } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return $cleared
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if { [llength $pins] == 0 } {
+      error $message
+    }
+    foreach {match pin} $pins {
+      if { [string match PIN/* $pin] } {
+        set term [$block findBTerm [string range $pin 4 end]]
+      } else {
+        set term [$block findITerm $pin]
+      }
+      if { $term eq "NULL" || [$term getNet] eq "NULL" } {
+        utl::error FLW 803 "DRT-1231 names pin $pin, which has no net in the block"
+      }
+      set net [$term getNet]
+      if { [$net getName] in $cleared } {
+        utl::error FLW 804 "DRT-1231 again on $pin after its net [$net getName] was cleared"
+      }
+      lappend cleared [$net getName]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::warn FLW 805 "DRT-1231 on [expr { [llength $pins] / 2 }] pins, wires of\
+      [llength $cleared] nets cleared in all, routing again"
+  }
+}
+
+set cleared {}
+set antennas 0
+if { [llength $rerouted] > 0 } {
+  set cleared [route_eco $arguments]
+  if {
+    !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) &&
+    [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]
+  } {
+    set iterations 1
+    if { [repair_antennas] } {
+      lappend cleared {*}[route_eco $arguments]
+    }
+    while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+      repair_antennas
+      lappend cleared {*}[route_eco $arguments]
+      incr iterations
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if { $violations != 0 } {
+    utl::error FLW 806 "detailed routing of the ECO ends with $violations violations\
+      (eco_drc.rpt)"
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  if { ![design_is_routed] } {
+    utl::error FLW 807 "the ECO leaves nets unrouted"
+  }
+} else {
+  utl::info FLW 808 "no cell changed, the routing is kept as it was"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+read_extracted after
+set ::slack_stage "eco, after"
+source flow/slack_report.tcl
+set after [eco_figures after]
+
+# report
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report "ECO on 5_3_fillcell.odb, hold repaired to $::env(ECO_HOLD_MARGIN) ps and setup to\
+  0 ps, extracted parasitics at each corner (ps)"
+puts $report ""
+puts $report [format "%-34s %10s %10s" "" before after]
+foreach corner $corners {
+  foreach check {setup hold} {
+    puts $report [format "%-34s %10s %10s" "$corner, worst $check slack" \
+      [dict get $before "$corner $check"] [dict get $after "$corner $check"]]
+  }
+}
+foreach check {slew capacitance fanout} {
+  puts $report [format "%-34s %10d %10d" "max $check violations" \
+    [dict get $before $check] [dict get $after $check]]
+}
+puts $report ""
+puts $report "cells added              $added"
+puts $report "cells removed            $removed"
+puts $report "cells resized            $resized"
+puts $report "nets rerouted            [llength $rerouted]"
+if { [llength $rerouted] > 0 } {
+  puts $report "nets rerouted after DRT-1231  [llength [lsort -unique $cleared]]"
+  puts $report "router violations after  $violations"
+  puts $report "antenna violations after $antennas"
+} else {
+  puts $report "router violations after  not routed again (no cell changed)"
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/5_route.odb
