@@ -94,20 +94,26 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 # hand-off views, each timing corner in a run of its own
 VIEWS = $(RESULTS)/views
 .PHONY: views
-views: $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib handoff/rast_pin_order.csv
+views: handoff/rast.lef handoff/rast_slow.lib handoff/rast_fast.lib handoff/rast_pin_order.csv
 
 $(VIEWS)/rast_%.lib: $(RESULTS)/6_final.gds flow/views.tcl
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEW_CORNER=$* RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_$* run
 
+$(VIEWS)/rast.lef: $(VIEWS)/rast_slow.lib
+
+handoff/rast.lef handoff/rast_slow.lib handoff/rast_fast.lib: handoff/%: $(VIEWS)/%
+	cp $< $@
+
 handoff/rast_pin_order.csv: $(RESULTS)/2_floorplan.odb
 	cp $(RESULTS)/rast_pin_order.csv $@
 
-# Signoff runs whole on the layout, then the project's own checks. A failing item that
-# signoff/pending lists leaves the verdict open.
+# Signoff runs whole on the layout and the views, then the project's own checks. It
+# compares the views with the committed copies in handoff/, which only make views
+# replaces. A failing item that signoff/pending lists leaves the verdict open.
 SIGNOFF_OUT ?= build/signoff/rast
 SIGNOFF_CORES ?= 6
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib $(VIEWS)/rast.lef
 	FLOW_HOME=$(FLOW_HOME) flow/signoff.sh $(WORK_HOME) $(SIGNOFF_OUT) $(SIGNOFF_CORES)
 
 clean:
@@ -121,7 +127,7 @@ latency-record:
 # checks
 .PHONY: ci sim placed-netlist
 ci:
-	scripts/ci.sh 8
+	scripts/ci.sh
 
 sim:
 	signoff run signoff/rast.toml --only design,bench -j $(NUM_CORES) --out build/signoff/sim

@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
+The architecture was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 The budgets that held are the cell estimate (about 51,500), the macro area and
 outline (4,936 um² of macros, about 217 x 108 um at 53%), the pin pitch on
 every edge (0.33 um or more), the per-stage timing at 941 ps, the 11-stage
-pipeline and the two-cycle passthrough. A second reading of the plan gave
-findings 12 to 16. Each row gives the failing case, its severity, the fix now
-in the design and what covers it. Bench runs are named by their ``+test``
+pipeline and the two-cycle passthrough. A second reading of the architecture
+gave findings 12 to 16. Each row gives the failing case, its severity, the fix
+now in the design and what covers it. Bench runs are named by their ``+test``
 argument.
 
 .. list-table::

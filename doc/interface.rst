@@ -1,10 +1,10 @@
 Rasterizer slice interface
 ==========================
 
-This manual gives everything that is seen at the ports and through the
-ring registers of ``rast``. A testbench written from it alone can check the
-block cycle by cycle at the ports that have a fixed timing, and word by word
-where only the order is fixed.
+``rast`` is seen from outside only at its ports and through its ring
+registers, and both are described here completely. A testbench written from
+this manual alone can check the block cycle by cycle at the ports that have a
+fixed timing, and word by word where only the order is fixed.
 
 Ports
 -----
@@ -309,9 +309,9 @@ and feature count ``F`` are the numbers of each kind written.
 
 Words beyond 256 edge records or 128 feature records are taken and dropped,
 and set the sticky ``fill_overflow`` flag. A word with ``fill_last`` completes
-the set even when it is itself dropped. A set may be empty (a single dropped
-word cannot make one, since every word is a record; an empty set is not
-possible at the port, and a set of only edges renders as empty groups).
+the set even when it is itself dropped. A set may be empty. Every word is a
+record, so a single dropped word cannot make an empty set, and an empty set is
+not possible at the port. A set of only edges renders as empty groups.
 
 ``fill_ready`` falls in the cycle after a word with ``fill_last`` is taken, so
 the sender may have one more word taken at the next edge. That word belongs
@@ -403,7 +403,7 @@ A packet is one 32-bit word, taken from ``ring_in_data`` at a rising edge of
      - ``data``
 
 Every packet taken leaves on ``ring_out_valid`` and ``ring_out_data`` exactly
-one ``ring_clk`` cycle later, one packet per cycle: a packet sampled at edge
+one ``ring_clk`` cycle later, one packet per cycle. A packet sampled at edge
 ``t`` is driven from edge ``t + 1``, and the next node samples it at edge
 ``t + 2``. A packet with ``response``
 set leaves unchanged. Otherwise a packet with ``hop`` not zero leaves with
@@ -465,11 +465,11 @@ commit. A write to a shadow register or to ``commit`` is refused while
 read-only or unmapped addresses are refused. Reads of unmapped addresses
 return 0.
 
-The core applies a commit when no tile is begun or in the pipeline: it copies
-every shadow register into the active configuration and, if ``clear_status``
-is 1, clears the sticky flags. While a commit waits, no tile begins. ``busy``
-falls a few ring cycles after the core has applied it, so software reads
-``commit`` until it returns 0.
+The core applies a commit when no tile is begun or in the pipeline. It then
+copies every shadow register into the active configuration and, if
+``clear_status`` is 1, clears the sticky flags. While a commit waits, no tile
+begins. ``busy`` falls a few ring cycles after the core has applied it, so
+software reads ``commit`` until it returns 0.
 
 The status flags and the tile count reach the ring through synchronizers, so a
 read sees them a few ring cycles late. The ring side takes a new value of the
@@ -500,8 +500,8 @@ Core reset, ``rst_n`` low:
   dropped, both tile buffers become free, the tile in progress and any tile
   not yet fully sent are abandoned, the sticky flags are cleared and
   ``tile_count`` returns to 0.
-- The active configuration returns to its defaults: corrections 0, radius 64,
-  enable 1. Software commits again after a core reset.
+- The active configuration returns to its defaults (corrections 0, radius 64,
+  enable 1). Software commits again after a core reset.
 - The ring node, the shadow registers and a commit in progress are not
   affected. A commit that is waiting is applied after the reset ends. One that
   was already applied keeps ``busy`` until its handshake ends, and its values

@@ -585,14 +585,14 @@ Floorplan and clocking
 ======================
 
 The outline is a 2:1 rectangle with the long side west to east, sized for 53%
-starting utilization (standard cells and macros over the core). The plan
-assumed about 7,500 um² of cells, which with 4,936 um² of macros gives a core
-of 12,436 / 0.53 = 23,464 um², about 217 x 108 um. The first synthesis gave
-8,059 um² of cells, so the core needs 12,995 / 0.53 = 24,519 um², or
-221.4 x 110.7 um at 2:1. The flow (``flow/die.tcl``) takes the smallest
-outline on the row and site grid at or under 53% from the synthesized area,
-which is a die of 226.80 x 113.40 um with a core of 224.64 x 111.24 um inset
-by 1.08 um (52.0% at synthesis, run place-1).
+starting utilization (standard cells and macros over the core). The initial
+estimate assumed about 7,500 um² of cells, which with 4,936 um² of macros
+gives a core of 12,436 / 0.53 = 23,464 um², about 217 x 108 um. The first
+synthesis gave 8,059 um² of cells, so the core needs 12,995 / 0.53 = 24,519
+um², or 221.4 x 110.7 um at 2:1. The flow (``flow/die.tcl``) takes the
+smallest outline on the row and site grid at or under 53% from the synthesized
+area, which is a die of 226.80 x 113.40 um with a core of 224.64 x 111.24 um
+inset by 1.08 um (52.0% at synthesis, run place-1).
 
 The RTL is frozen, and the outline with it. The die is 226.80 x 113.40 um
 (25,719 um²) and the core 224.64 x 111.24 um (24,989 um²), both set in
@@ -622,14 +622,16 @@ block-matching algorithm (chapter 6).
   synchronizers sit in the south-west.
 
 Each strip of rows beside a macro, each channel and the columns at the west
-and east edges are at least 14 um wide, because narrower rows get no taps.
-The bin store is 65.76 um tall (42.0 um and 21.6 um macros with a 2.16 um gap,
-since abutted banks break M4 spacing at the edge bank's lowest pin), which
-leaves 45.48 um of the 111.24 um core height for rows below it. The tile
-buffers are 84 um tall, which leaves 27.24 um below them. Across the
-bin store, two 16.72 um columns with a 14 um channel and a 14 um west column
-take at least 61.4 um. The tile buffers take as much at the east, which
-leaves about 94 um of the width for the lanes.
+and east edges hold at least 14 um of rows, because narrower rows get no taps.
+The flow keeps a 2.16 um row halo on each side of a macro, so the west and east
+columns are 16.42 um wide, the tile buffer channel 18.58 um and the bin store
+channel 19.44 um, each rounded outwards to the site grid (14.26 um of rows
+leaves room for that rounding). The bin store is 65.76 um tall (42.0 um and
+21.6 um macros with a 2.16 um gap, since abutted banks break M4 spacing at the
+edge bank's lowest pin), which leaves 45.48 um of the 111.24 um core height for
+rows below it. The tile buffers are 84 um tall, which leaves 27.24 um below
+them. The bin store and the tile buffers each take about 69 um of the core
+width, which leaves about 87 um between them for the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -675,17 +677,71 @@ same height and on the same layer as bit ``i`` of ``pass_in``, so identical
 slices abut. The pin order of both bus edges is a hand-off file written from
 the placed database.
 
-Signal routing uses M2 to M7, and power uses M8 and M9. The standard-cell grid
-has M1 and M2 rails, the fewest straps on M5 to M7 that meet the drop limit,
-and M8 and M9 straps that carry the block's supply pins. The SRAM supply pins
-are M4 stripes, which M5 straps cross. The static drop is at most 3% per rail,
-which is 21 mV on each of VDD and VSS at the typical supply of 0.7 V at which
-the drop is computed. This is the block's own share from its M8 and M9 pins.
-The chip's grid above those pins has a separate budget at the top level, and
-the two drops add. The macros are assumed at full rate to draw 4 mW (256x64),
-3 mW (128x64) and 7 mW (256x128). The cells' power comes from the power check
-on the workload run's activity and the drop from the IR check, both on the
-routed design.
+Signal routing uses M2 to M7, and power uses M8 and M9. The static drop is at
+most 3% per rail, which is 21 mV on each of VDD and VSS at the typical supply
+of 0.7 V at which the drop is computed. This is the block's own share from its
+M8 and M9 pins. The chip's grid above those pins has a separate budget at the
+top level, and the two drops add. The macros are assumed at full rate to draw
+4 mW (256x64), 3 mW (128x64) and 7 mW (256x128), which is 5.7, 4.3 and 10 mA
+at 0.7 V. The cells' power comes from the power check on the workload run's
+activity and the drop from the IR check, both on the routed design. The grid
+is sized for about 2.5% per rail, which leaves room under 3% for extraction and
+activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Core grid
+     - Over each SRAM
+   * - M1, M2
+     - rails, 0.018 um
+     - none
+   * - M4
+     - none
+     - the macro's own supply stripes, 0.096 um every 0.768 um
+   * - M5
+     - 0.12 um, 5.4 um pitch
+     - 0.12 um, 2.16 um pitch
+   * - M6
+     - 0.288 um, 10.8 um pitch
+     - 0.288 um, 5.4 um pitch
+   * - M7
+     - 0.544 um, 21.6 um pitch
+     - 0.544 um, 5.4 um pitch
+   * - M8
+     - 1.6 um, 10.8 um pitch (pins)
+     - core grid
+   * - M9
+     - 1.6 um, 21.6 um pitch (pins)
+     - core grid
+
+Each pitch holds one VDD and one VSS strap. The kit's sheet resistances are
+0.46 ohm on M5, 0.38 on M6 and 0.40 on M7 to M9, and a cut is 11.8 ohm on V4
+and V5 and 8.2 ohm on V6 and V7. The SRAM grid is derived from the densest
+macro, a feature bank, whose 4.3 mA come from 21.6 x 16.72 um (about
+12 uA/um²).
+
+- With M5 straps at 2.16 um, each of the macro's 28 VDD stripes meets eight of
+  them, so about 220 V4 cuts carry the current (0.2 mV) and no stripe segment
+  is longer than 1.1 um.
+- An M5 strap collects 26 uA/um and reaches an M6 strap within 2.7 um
+  (0.4 mV). The M6 straps reach M7 within 2.7 um (0.3 mV), and the M7 straps
+  reach M8 within 5.4 um (0.7 mV).
+- The M8 straps carry the macro's current and that of the cells beside it to
+  the nearest M9 strap, at most 10.8 um away, for about 3 mV. At the 21.6 um
+  pitch of the first layouts, the M7 straps ran up to 10.8 um to reach them.
+
+With the earlier SRAM grid (M5 straps at 5.4 um only), the current reached
+the core's M7 straps through up to 10 um of M6, which is 13 ohm, and the
+feature bank alone dropped 26 mV there. The routed layout of that grid showed
+4.95% on VDD and 5.22% on VSS inside ``u_feat0`` (run route-3). The flow's
+estimate (``flow/pdn_drop.tcl``) reads each rail at the fast corner with an
+activity of 0.2 and the macros at full rate. On route-3's clock tree database
+it read 4.23% and 4.39% at the same place, which is about 0.85 of the sign-off
+figure, and with the grid above it read 2.01% and 1.55%. The cells' field then
+lies under 10 mV, and the worst point is a clock buffer on the top row beside
+a macro halo, fed by its rails from the nearest M5 strap.
 
 ``clk`` enters at the south and drives one tree over the core, with the clock
 gates as its last level. The port registers are clocked close to the mean
@@ -697,12 +753,12 @@ Sizing
 ======
 
 ``LANES`` in ``rtl/rast_pkg.sv`` is 16 or 8, and throughput is in
-proportion. The plan estimated about 52,000 cells at 16 lanes. The first
+proportion. The initial estimate was about 52,000 cells at 16 lanes. The first
 synthesis of the full design (run place-1) gave 59,397 cells, 14% more, mostly
 in the walker, whose 3,032 flip-flops each need an inverter because the PDK's
 flip-flops have only an inverted output. With 8 lanes the block would come to
-about 38,000 cells, further from the plan, so ``LANES`` is 16 and the planned
-size is corrected to about 59,000 cells.
+about 38,000 cells, further from that estimate, so ``LANES`` is 16 and the
+estimated size is corrected to about 59,000 cells.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ set file [open $report r]
 set text [read $file]
 close $file
 
-# units are the instances of the top, read from the hierarchy table
+# top-level instances
 set table [string range $text [string first "=== design hierarchy ===" $text] end]
 set units [dict create]
 set total ""

@@ -20,12 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = flow/setup.tcl
 
-# routing layers, clock nets from M4 up (their estimate before routing is M5's, setup.tcl)
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# settings by stage, each a prerequisite of its own stage only
+# settings by stage
 include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk

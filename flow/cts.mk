@@ -1,19 +1,18 @@
-# The tree is built of large buffers, its wires are estimated on M5 (setup.tcl), and no
-# leaf net takes more than 20 sinks, under the SDC's fanout limit of 24.
+# leaf nets of 20 sinks, under the fanout limit of 24
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export PRE_CTS_TCL = flow/cts_macros.tcl
 
-# Port budgets follow the tree, so the SDC is read again in POST_CTS_TCL before timing is
-# repaired there. The flow has unset SDC_FILE by then, hence a name of our own.
+# port budgets follow the tree, so POST_CTS_TCL reads the SDC again before repair, under a
+# name of its own because the flow has unset SDC_FILE by then
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 export RAST_SDC = flow/rast_flow.sdc
 
-# repair at both corners, with some hold margin for the flat timing of signoff
+# repair margins, hold padded for signoff
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# The stock metrics take four minutes a stage at this size. Each stage writes its slack to
-# rast_slack.txt instead.
+# the stock metrics take four minutes a stage at this size, so each stage writes its slack
+# to rast_slack.txt instead
 export SKIP_REPORT_METRICS = 1

@@ -1,4 +1,4 @@
-# leaf nets of the register tree under clk, behind buffers only
+# register leaf nets
 set block [ord::get_db_block]
 set leaves {}
 set pending [list [$block findNet clk]]
@@ -27,9 +27,8 @@ while { [llength $pending] > 0 } {
   }
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own, driven from the net that feeds the
-# nearest leaf buffer, so that it is clocked at the depth of its registers. Hung on a
-# full leaf, the pin's load took that leaf's slew to 76 ps at TT (route-2).
+# each SRAM clock pin gets a leaf buffer of its own, driven from the net above the nearest
+# leaf buffer, because on a full leaf its load took the slew to 76 ps at TT (route-2)
 set index 0
 foreach entry $::macro_clock_pins {
   set iterm [lindex $entry 0]
@@ -69,7 +68,7 @@ foreach entry $::macro_clock_pins {
   incr index
 }
 
-# budgets and latencies from the built tree
+# port budgets from the tree
 set ::clock_tree_built 1
 source $::env(RAST_SDC)
 set_propagated_clock [all_clocks]

@@ -1,6 +1,5 @@
-# The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of
-# their registers. Their clock pins are taken off the net here and hung on a leaf of the
-# register tree in cts.tcl.
+# the tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of
+# their registers, so their clock pins are taken off here and hung on leaves in cts.tcl
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {

@@ -1,4 +1,4 @@
-# A DIE_AREA and CORE_AREA set in the configuration freeze the outline and skip this.
+# skipped once DIE_AREA and CORE_AREA freeze the outline
 if { ![env_var_exists_and_non_empty DIE_AREA] } {
 
   # synthesized area
@@ -18,9 +18,8 @@ if { ![env_var_exists_and_non_empty DIE_AREA] } {
   # 2:1 die for the starting utilization
   set core_target [expr { ($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION) }]
 
-  # The core top must lie on both the row grid (0.27 um) and the M4 track grid (0.048 um),
-  # so that macros flush with it keep their pins on tracks. With the core inset by 1.08 um,
-  # the die height therefore steps by 2.16 um from 3.24 um.
+  # the core top must lie on the row grid (0.27 um) and the M4 track grid (0.048 um) so that
+  # macros flush with it keep their pins on tracks, hence 2.16 um steps from 3.24 um
   set margin 1.08
   set step 2.16
   set height [expr { $step + $margin }]

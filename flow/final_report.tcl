@@ -1,4 +1,4 @@
-# extracted parasitics at each corner, or the router's estimate where there are no wires
+# parasitics per corner
 set spef $::env(RESULTS_DIR)/6_final.spef
 set ::slack_stage "final, estimated"
 if { [file exists $spef] } {

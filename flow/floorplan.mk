@@ -1,4 +1,4 @@
-# outline frozen with the RTL, as die.tcl derived it for 53% from the frozen synthesis
+# outline frozen with the RTL
 export DIE_AREA = 0 0 226.800 113.400
 export CORE_AREA = 1.080 1.080 225.720 112.320
 export FLOORPLAN_UTILIZATION = 53

@@ -6,7 +6,7 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# macros by the wrapper instance that holds them
+# macros by wrapper
 set macros [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [regexp {(?:^|/)(u_(?:edge|feat|tile)[01])/} [$inst getName] -> key] } {
@@ -27,16 +27,15 @@ proc macro_height { inst } {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
-# Rows narrower than 14 um get no taps. The columns and channels are that wide once the
-# row halos of 2.16 um are taken off each macro side. Macro pins are on their west edge,
-# and MY turns them east. Origins are rounded outwards to the site grid, and place_macro
-# then puts the pins on M4 tracks.
+# rows narrower than 14 um get no taps, so columns and channels keep 14 um after the
+# 2.16 um row halos
 set row_halo $::env(MACRO_ROWS_HALO_X)
 set edge_column [expr { 14.26 + $row_halo }]
 set bin_channel 19.44
 set tile_channel [expr { 14.26 + 2 * $row_halo }]
 set site [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
+# origins round outwards to the site grid, which puts the macro pins on M4 tracks
 proc on_site_grid { x origin site direction } {
   set sites [expr { ($x - $origin) / $site }]
   set sites [expr { $direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6) }]
@@ -50,9 +49,9 @@ set feat1 [dict get $macros u_feat1]
 set tile0 [dict get $macros u_tile0]
 set tile1 [dict get $macros u_tile1]
 
-# bin store, edge bank above feature bank, two columns facing the channel
-# Abutted, the edge bank's lowest M4 pin lies 0.048 um above the feature bank's M4
-# obstruction, which breaks M4 spacing (route-2), so the banks stand one grid step apart.
+# bin store columns, pins facing the channel (MY turns them east)
+# abutted, the edge bank's lowest M4 pin lies 0.048 um above the feature bank's M4
+# obstruction and breaks M4 spacing (route-2), so the banks stand one grid step apart
 set bin_west_x [on_site_grid [expr { $core_left + $edge_column }] $core_left $site up]
 set bin_east_x [on_site_grid [expr { $bin_west_x + [macro_width $edge0] + $bin_channel }] $core_left $site up]
 set bank_gap 2.16
@@ -63,7 +62,7 @@ place_macro -macro_name [$feat0 getName] -location [list $bin_west_x $feat_y] -o
 place_macro -macro_name [$edge1 getName] -location [list $bin_east_x $edge_y] -orientation R0
 place_macro -macro_name [$feat1 getName] -location [list $bin_east_x $feat_y] -orientation R0
 
-# tile buffers at the east, flush north, facing the channel between them
+# tile buffers, flush north
 set tile1_x [on_site_grid [expr { $core_right - $edge_column - [macro_width $tile1] }] $core_left $site down]
 set tile0_x [on_site_grid [expr { $tile1_x - $tile_channel - [macro_width $tile0] }] $core_left $site down]
 set tile_y [expr { $core_top - [macro_height $tile0] }]
@@ -78,9 +77,8 @@ foreach key [dict keys $macros] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$inst getOrient]]
 }
 
-# Passthrough stage 1 is fenced along the west edge and stage 2 along the east edge, so
-# that the bus crosses the block once between them. Stage 1 registers are those of the
-# passthrough whose D comes straight from a port.
+# passthrough stage 1 is fenced at the west edge and stage 2 at the east, so that the bus
+# crosses the block once
 set pass_cells [instances_of_module $::env(RESULTS_DIR)/1_2_yosys.v rast rast_pass]
 set pass_width 3.24
 set stage1 [odb::dbRegion_create $block pass_stage1]
@@ -92,6 +90,7 @@ odb::dbBox_create $stage2 [ord::microns_to_dbu [expr { $core_right - $pass_width
   [ord::microns_to_dbu $core_right] [$core yMax]
 $stage2 setRegionType EXCLUSIVE
 
+# stage 1 takes D from a port
 set count1 0
 set count2 0
 foreach inst [$block getInsts] {

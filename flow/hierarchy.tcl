@@ -1,6 +1,5 @@
-# Instance paths of a module, read from the hierarchy of the synthesized netlist. The
-# database is flat, so the paths are returned as the prefix that the cells of each
-# instance carry in their names, with brackets escaped as the database stores them.
+# the database is flat, so an instance is returned as the prefix of its cells' names, with
+# brackets escaped as the database stores them
 proc instances_of_module { netlist top wanted } {
   set file [open $netlist r]
   set module ""

@@ -4,9 +4,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: M1 and M2 rails, M5 to M7 straps, and M8 and M9 straps that carry the
-# block's supply pins. The pitches follow the drop estimate (doc/specification.rst,
-# section Floorplan and clocking).
+# core grid, pitches from the drop estimate of the specification (Floorplan and clocking)
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,9 +22,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM grid: each macro's M4 supply stripes are crossed by dense M5 straps, which M6 and
-# M7 straps over the macro take straight up to the M8 straps, so that no macro current
-# runs sideways through the core's M6 and M7.
+# SRAM grid, taken straight up from the macro's M4 stripes to M8 so that no macro current
+# runs sideways through the core's M6 and M7
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

@@ -1,11 +1,4 @@
-# Static drop of each rail, fed at the M9 supply straps. Cells switch at a uniform
-# activity of 0.2 on every input and register output at the fast corner, which draws the
-# most current. Each SRAM draws its full-rate power from the specification (section
-# Memories) at the 0.7 V supply, in place of its Liberty view's, which has none. Layers
-# M8 and M9 take the 0.401 ohm a square of the layers below them. The SRAM figures are
-# typical only, so the result is an estimate.
-#
-# DROP_DB names the database (default: the placed one) and DROP_REPORT the report.
+# DROP_DB and DROP_REPORT override the placed database and the report
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,10 +7,12 @@ set report [expr { [info exists ::env(DROP_REPORT)] ? $::env(DROP_REPORT) : "$::
 read_db $db_file
 read_sdc constraints/rast_func.sdc
 source $::env(LAYER_PARASITICS_FILE)
+# M8 and M9 take the 0.401 ohm a square of the layers below them
 set_layer_rc -layer M8 -resistance 1.0025e-2
 set_layer_rc -layer M9 -resistance 1.0025e-2
 estimate_parasitics -placement
 
+# uniform activity at the fast corner, which draws the most current
 set_power_activity -global -activity 0.2
 set_power_activity -input -activity 0.2
 set out [open $report w]
@@ -29,7 +24,9 @@ set file [open [file rootname $report]_power.rpt r]
 puts $out [read $file]
 close $file
 
-# full-rate power of each SRAM, mW at 0.7 V
+# the SRAM Liberty views carry no power, so each SRAM takes its full-rate power from the
+# specification (Memories) in mW at 0.7 V, and as these figures are typical only the drop
+# is an estimate
 set sram_mw { fakeram_256x64 4.0 fakeram7_128x64 3.0 fakeram_256x128 7.0 }
 set supply 0.77
 set sram_total 0.0
@@ -46,13 +43,14 @@ puts $out [format "sram total %.2f mW" [expr { $sram_total * 1e3 }]]
 
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner fast
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner fast
+# drop per rail, fed at the straps
 foreach net {VDD VSS} {
   set csv [file rootname $report]_$net.csv
   utl::redirectStringBegin
   analyze_power_grid -net $net -corner fast -source_type STRAPS -voltage_file $csv
   puts $out [utl::redirectStringEnd]
 
-  # worst instance and where it lies
+  # worst instance
   set reference [expr { $net eq "VDD" ? $supply : 0.0 }]
   set worst -1
   set file [open $csv r]

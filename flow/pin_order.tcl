@@ -2,7 +2,7 @@ read_db $::env(RESULTS_DIR)/2_floorplan.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# west and east edge pins, one line each, south to north
+# west and east edge pins
 set rows {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -1,2 +1,2 @@
-# supply pins of the buffers and resized cells that placement added
+# supply pins of added cells
 global_connect

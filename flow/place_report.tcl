@@ -1,9 +1,9 @@
-# The signed-off func SDC is read here rather than the flow's, so that its own ports and
-# exceptions are checked against the placed design.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
+# the signed-off func SDC is read rather than the flow's, so that its ports and exceptions
+# are checked on the placed design
 utl::redirectStringBegin
 read_sdc constraints/rast_func.sdc
 set sdc_log [utl::redirectStringEnd]
@@ -14,13 +14,13 @@ set block [ord::get_db_block]
 set timing $::env(REPORTS_DIR)/place_timing.rpt
 set checks $::env(REPORTS_DIR)/place_checks.rpt
 
-# setup slack of every endpoint at the slow corner
+# endpoint slack, slow corner
 set endpoints $::env(OBJECTS_DIR)/place_endpoints.rpt
 sta::redirect_file_begin $endpoints
 report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -endpoint_path_count 1
 sta::redirect_file_end
 
-# units are the top-level instances; ports count as their own unit
+# slack by top-level unit
 set units [dict create]
 set file [open $endpoints r]
 while { [gets $file line] >= 0 } {
@@ -70,7 +70,7 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $out
 
-# full paths into the three units with the least slack, then the worst of each group
+# worst paths
 set ranked [lsort -real -index 1 [lmap unit [dict keys $units] { list $unit [lindex [dict get $units $unit] 2] }]]
 sta::redirect_file_append_begin $timing
 foreach entry [lrange $ranked 0 2] {
@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
 
-# trial global route for the overflow estimate, kept out of the database
+# trial global route
 source $::env(FASTROUTE_TCL)
 utl::redirectStringBegin
 global_route -allow_congestion -congestion_iterations 30 -verbose
@@ -128,7 +128,7 @@ puts $out "\ntrial global route, usage and overflow by layer"
 puts $out [join $usage "\n"]
 close $out
 
-# legality: ports, macros, cells, supplies
+# legality checks
 set out [open $checks w]
 set failures {}
 sta::redirect_file_begin $::env(OBJECTS_DIR)/place_check_setup.rpt
@@ -204,7 +204,7 @@ foreach net {VDD VSS} {
     lappend failures "grid $net"
   }
 }
-# each chain traced back from scan_out to scan_in, through repair buffers
+# scan chains, traced back from scan_out
 proc scan_source { net } {
   while { $net ne "NULL" } {
     foreach bterm [$net getBTerms] {
@@ -262,7 +262,7 @@ if { $unchained > 0 } {
   lappend failures "unchained registers"
 }
 
-# every cell within 30 um of a tap in its own row
+# tap distance
 set taps [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "CORE_WELLTAP" } {
@@ -304,7 +304,7 @@ if { $violations ne "" && $violations > 0 } {
 }
 close $out
 
-# pictures of the placed design and of the trial route's congestion
+# placement and congestion images
 set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 save_image -resolution 0.1 {*}$hidden $::env(REPORTS_DIR)/place.png
 save_image -resolution 0.1 {*}$hidden -display_option [list "Heat Maps/Routing Congestion" true] \

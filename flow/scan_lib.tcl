@@ -1,8 +1,6 @@
-# Scan chain procedures shared by the stitch after global placement (scan_stitch.tcl) and
-# the stitch by clock leaf after the tree (scan_restitch.tcl).
 source flow/hierarchy.tcl
 
-# order along horizontal bands, alternately west to east and back
+# bands in alternating direction
 proc serpentine { insts band } {
   set keyed {}
   foreach inst $insts {
@@ -18,8 +16,8 @@ proc serpentine { insts band } {
   return $ordered
 }
 
-# A chain must not end on a synchronizer's first stage, whose output would then reach a
-# port, so any synchronizer register at the end trades places with the last other one.
+# a chain must not end on a synchronizer's first stage, whose output would then reach a
+# port, so a synchronizer register at the end trades places with the last other one
 proc end_clear_of { chain prefixes } {
   set last [expr { [llength $chain] - 1 }]
   if { ![inside_any [[lindex $chain $last] getName] $prefixes] } {
@@ -44,8 +42,8 @@ proc output_net { inst } {
   return $net
 }
 
-# The RTL ties the scan outputs low. The port moves to the last QN net, and the cells
-# that drove its old net are removed with whatever they alone fed.
+# the RTL ties the scan outputs low, so when the port moves to the last QN net the cells
+# that drove its old net are removed with whatever they alone fed
 proc remove_undriven_logic { net } {
   if { [llength [$net getBTerms]] > 0 } {
     return
@@ -93,7 +91,7 @@ proc stitch { chain index } {
   }
 }
 
-# scan flip-flops split by clock, ring_clk's first
+# scan flip-flops by clock, ring_clk first
 proc scan_registers_by_clock {} {
   set ring_registers [dict create]
   foreach cell [all_registers -clock ring_clk -cells] {
@@ -114,8 +112,7 @@ proc scan_registers_by_clock {} {
   return [list $ring_registers_found $core_registers]
 }
 
-# Seven chains of equal length on clk and chain 7 on ring_clk, joined by the given
-# command, and the list of chains that scan_shift.sh compares with the netlist.
+# chains 0 to 6 on clk, chain 7 on ring_clk
 proc stitch_chains { core_registers ring_chain synchronizers join_command } {
   set chains 7
   set total [llength $core_registers]

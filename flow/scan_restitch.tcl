@@ -1,15 +1,8 @@
-# Scan chains stitched again once the tree exists. The chains stitched after global
-# placement follow location only, so a neighbour in the chain often hangs on another leaf
-# of the tree, and each such step needed hold buffers on its scan input (route-1: 4,063
-# of 6,615 hold buffers after the tree served scan inputs). Here each chain keeps its
-# ports, its clock and its length, and runs through its registers leaf by leaf: the leaves
-# in bands across the core, the registers of a leaf in narrow bands. A step then changes
-# leaf once for about every twenty registers.
 source flow/scan_lib.tcl
 
 set synchronizers [instances_of_module $::env(RESULTS_DIR)/1_2_yosys.v rast rast_sync]
 
-# The port's net, or the net behind the buffers that the flow put after the port.
+# scan_in net past any port buffers
 proc chain_head { index } {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -31,9 +24,8 @@ proc chain_head { index } {
   }
 }
 
-# The pin that the last register's output joins: the port, or the input of the first of
-# the buffers that the flow put ahead of it. The walk stops at a net with other loads,
-# since repair may have buffered the old last register's output for its logic too.
+# the walk back from scan_out stops at a net with other loads, since repair may have
+# buffered the old last register's output for its logic too
 proc chain_tail { index } {
   set block [ord::get_db_block]
   set tail [$block findBTerm "scan_out\[$index\]"]
@@ -77,8 +69,8 @@ proc restitch { chain index } {
   $pin connect $previous
 }
 
-# The port took the old last register's net along with its logic, so it gets a buffer
-# of its own, placed at the pin for detailed_placement to legalize.
+# the port kept the old last register's net and its logic, so it gets a buffer of its
+# own at the pin, for detailed_placement to legalize
 proc port_buffer { bterm index } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -98,7 +90,7 @@ proc port_buffer { bterm index } {
   return [$buffer findITerm A]
 }
 
-# registers by leaf net; the leaves ordered by their drivers' places
+# registers leaf by leaf
 proc leaf_order { registers } {
   set by_leaf [dict create]
   set driver_net [dict create]
@@ -125,6 +117,8 @@ proc leaf_order { registers } {
   return $ordered
 }
 
-# same chains and ports as after placement, new order
+# chains stitched by location alone change clock leaf at many steps, and each such step
+# needed hold buffers on its scan input (4,063 of 6,615 hold buffers after the tree in
+# route-1), so each chain keeps its ports, clock and length and is rerun leaf by leaf
 lassign [scan_registers_by_clock] ring_registers core_registers
 stitch_chains [leaf_order $core_registers] [leaf_order $ring_registers] $synchronizers restitch

@@ -5,9 +5,7 @@ set db [ord::get_db]
 set reset_synchronizers [instances_of_module $::env(RESULTS_DIR)/1_2_yosys.v rast rast_reset_sync]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The reset synchronizers stay plain flip-flops, since test_mode bypasses them. SDFH has
-# two pins more than DFFHQN, which swapMaster refuses, so each register is recreated
-# under its own name. SI stays open until the chains are stitched after placement.
+# reset synchronizers stay plain flip-flops, since test_mode bypasses them
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -21,6 +19,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # swapMaster refuses SDFH for DFFHQN, which has two pins fewer, so each register is
+  # recreated under its own name, with SI open until the chains are stitched
   $inst rename "${name}_plain"
   set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   foreach pin {CLK D QN} {
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# any other sequential cell would be left out of the chains
+# sequential cells without scan
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [regexp {^(DFF|DHL|DLL|SDFL)} $master_name] && ![inside_any [$inst getName] $reset_synchronizers] } {

@@ -4,5 +4,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# clock nets are estimated on the layer the tree is routed on
+# clock net estimate
 set_wire_rc -clock -layer M5

@@ -1,4 +1,4 @@
-# worst setup and hold at each corner, appended to the run's slack record
+# worst slack per corner
 set file [open $::env(REPORTS_DIR)/rast_slack.txt a]
 foreach name [sta::scenes] {
   set scene [sta::find_scene $name]

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow, from a clean work folder unless it says otherwise. Timing is setup at
 the slow corner in ``func`` mode, with 5% OCV and 30 ps uncertainty; before the
 clock tree the clocks are ideal and the parasitics are placement estimates.
-Figures that rest on the SRAM macros' typical-only timing are estimates.
+Figures that rest on the SRAM macros' typical-only timing are estimates. Cells and
+cell area leave out the six macros (4,936 um²).
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,7 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - Hold WNS (ps)
      - Overflow
      - DRC
+     - Cells
      - Cell area (um²)
      - Record
    * - place-1
@@ -27,7 +29,8 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - not timed
      - 0 (trial global route)
      - not routed
-     - 8,690 cells, 4,936 macros
+     - not recorded
+     - 8,690
      - ``place-1.rst``
    * - route-1
      - 8f9b79b
@@ -37,7 +40,8 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - +10.0 at global route (fast); +24.3 (slow)
      - 0
      - 15,562 after the router's first pass, 1,409 after the second
-     - 9,586 cells after hold repair (7,640 hold buffers), 4,936 macros
+     - not recorded (7,640 hold buffers)
+     - 9,586 after hold repair
      - ``route-1.rst``
    * - route-2
      - 8f9b79b
@@ -47,7 +51,8 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - +3.2 extracted (fast); +18.4 (slow)
      - 0
      - 2 router markers (M4 spacing at the bin store pins)
-     - 9,334 cells (2,813 hold buffers), 4,936 macros
+     - 65,330 (2,813 hold buffers)
+     - 9,334
      - ``route-2.rst``
    * - route-3
      - 8f9b79b
@@ -57,5 +62,6 @@ Figures that rest on the SRAM macros' typical-only timing are estimates.
      - +2.2 sign-off
      - 0
      - 0
-     - 9,326 cells (2,634 hold buffers), 4,936 macros
+     - 65,235 (2,634 hold buffers)
+     - 9,326
      - ``route-3.rst``

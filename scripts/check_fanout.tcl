@@ -45,7 +45,7 @@ if {$block eq "NULL"} {
   exit 1
 }
 
-# sinks of every functional net
+# functional net sinks
 # a net that reaches a clock pin is a clock net, and tie cells are left to the flow's tie repair
 set counted 0
 set offenders {}

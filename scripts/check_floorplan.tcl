@@ -67,7 +67,6 @@ proc report {target passed text} {
 # flow settings
 set settings {}
 set layer_faults {}
-# the configuration and the stage files it includes
 proc read_settings {file} {
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
@@ -92,8 +91,8 @@ if {[file readable $config]} {
 }
 
 # starting utilization
-# the outline is fixed from the synthesized area, and the port, tie and fanout buffers that the flow
-# adds before placement ends raise the figure by about a point, so 53% is held within 2 points
+# the port, tie and fanout buffers that the flow adds before placement ends raise the figure
+# by about a point over the synthesized area, so 53% is held within 2 points
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -117,10 +116,10 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 report outline [expr {abs($aspect - 2.0) <= 0.02}] \
   [format "die %.2f x %.2f um, west-east to north-south %.3f (target 2 +/- 1%%)" [um [$die dx]] [um [$die dy]] $aspect]
 
-# strips of rows beside each macro
-# a strip is the gap to the core edge or the next macro less the halos, in which the flow cuts no
-# rows. It is either empty or at least 14 um wide because narrower rows get no taps, and the west
-# and east edge columns must exist.
+# row strips beside macros
+# a strip, the gap to the core edge or the next macro less the halos, is either empty or at
+# least 14 um wide because narrower rows get no taps, and the west and east edge columns
+# must exist
 proc halo {inst side} {
   set axis [expr {$side in {west east} ? "X" : "Y"}]
   set rows 0
@@ -189,8 +188,7 @@ if {[llength $narrow]} {
 }
 
 # macro orientation
-# the bin store's pins face the channel between its two columns, and the tile buffers' pins face
-# that channel or the lanes at the core's centre, always across a strip of at least 14 um
+# pins face the channel of their group or the lanes at the centre, across at least 14 um
 proc pin_side {inst} {
   set box [$inst getBBox]
   set x 0.0
@@ -342,7 +340,7 @@ report layers [expr {![llength $layer_faults]}] \
   "signal M2 to M7, supplies on M8 and M9[expr {[llength $layer_faults] ? ": [join [lsort -unique $layer_faults] {, }]" : ""}]"
 
 # scan chains
-# a chain is followed from its scan_in port through SI pins, buffers and lockup latches to its scan_out port
+# followed through buffers and lockup latches
 proc clock_of {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]

@@ -1,7 +1,6 @@
 #!/bin/sh
-# usage: scripts/scan_shift.sh [--cut N] [NETLIST.v | DATABASE.odb]; SCAN_DIR keeps the build, otherwise a temporary folder is used
-# --cut N ties the scan input of the Nth scan flip-flop in the netlist low, in a copy inside the build
-# folder, to show that a broken chain fails.
+# usage: scripts/scan_shift.sh [--cut N] [NETLIST.v | DATABASE.odb]
+# SCAN_DIR keeps the build, otherwise a temporary folder is used
 set -eu
 
 cd "$(dirname "$0")/.."
@@ -26,7 +25,7 @@ done
 [ -f "$source" ] || fail "no netlist at $source"
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 
-# placed database to netlist, without the tap and filler cells
+# database to netlist
 netlist=$source
 case "$source" in
   *.odb)
@@ -49,9 +48,9 @@ EOF
     ;;
 esac
 
-# cell models from the kit's Liberty
-# read_liberty leaves the clock gates out, so their model is written here: the enable latch is
-# open while CLK is low and the test enable forces it open.
+# cell models
+# read_liberty leaves the clock gates out, so their model is written here, with the enable latch
+# open while CLK is low and forced open by the test enable
 libraries=$(ls "$cells"/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* "$cells"/asap7sc7p5t_*_RVT_TT_nldm_2*.lib* \
   "$cells"/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
 yosys -q -p "read_liberty -ignore_miss_func $(echo $libraries); write_verilog -noattr $work/cells.v" \
@@ -71,8 +70,8 @@ endmodule
 EOF
 done
 
-# flip-flops of the netlist
-# The reset synchronizers stay plain flip-flops, since test_mode bypasses them.
+# netlist flip-flops
+# the reset synchronizers stay plain flip-flops, since test_mode bypasses them
 awk '/^module /{name=$2; sub(/\(.*/, "", name)} /always @\((pos|neg)edge/{print name}' "$work/cells.v" | sort -u \
   > "$work/flop_cells.txt"
 [ -s "$work/flop_cells.txt" ] || fail "no flip-flop cell found in the models"
@@ -82,7 +81,8 @@ flops=$(grep -c -v -E '^[^ ]+ \\?u_(core|ring)_reset/' "$work/flops.txt" || true
 scan_cells=$(grep -c '^SDF' "$work/flops.txt" || true)
 [ "$flops" -gt 0 ] || fail "no flip-flop found in $netlist"
 
-# a broken chain for the failing case
+# --cut N ties the scan input of the Nth scan flip-flop low in a copy, to show that a
+# broken chain fails
 if [ -n "$cut_flop" ]; then
   awk -v wanted="$cut_flop" '
     /\.SI\(/ && !done { count++; if (count == wanted) { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1 } }
@@ -111,7 +111,7 @@ total=$(sed -n 's/^scan flip-flops \([0-9]*\)$/\1/p' "$work/sim.log")
 echo "flip-flops in the netlist: $flops, reset synchronizer flip-flops: $synchronizers, scan cells: $scan_cells"
 [ "$total" -eq "$flops" ] || fail "the chains hold $total flip-flops and the netlist has $flops outside the reset synchronizers"
 
-# chain lengths as stitched, when the list lies beside the netlist
+# stitched chain lengths
 stitched=$(dirname "$source")/rast_scan_chains.txt
 if [ -z "$cut_flop" ] && [ -f "$stitched" ]; then
   awk '{print "chain", $2, $3, "length", $4}' "$stitched" > "$work/stitched.txt"

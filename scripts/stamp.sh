@@ -1,9 +1,7 @@
 #!/bin/sh
 # usage: scripts/stamp.sh STAMP TEXT FILE...
-# Writes the SHA-256 of TEXT and of each FILE's name and content to STAMP, and leaves STAMP
-# untouched when it already holds that sum. A stage that depends on its stamp is then redone
-# when the content of its inputs changes, not their dates (a fresh checkout redoes nothing
-# that is already built from the same files).
+# STAMP is rewritten only when the sum of TEXT and the files changes, so a stage follows the
+# content of its inputs rather than their dates
 set -eu
 stamp=$1
 text=$2

@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: scripts/xcheck.sh [+float_ring_reset | +float_core_reset]; XCHECK_DIR keeps the build, otherwise a temporary folder is used
+# usage: scripts/xcheck.sh [+float_ring_reset | +float_core_reset]
+# XCHECK_DIR keeps the build, otherwise a temporary folder is used
 set -eu
 
 cd "$(dirname "$0")/.."
@@ -7,7 +8,7 @@ work=${XCHECK_DIR:-$(mktemp -d)}
 mkdir -p "$work"
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# package first, then the modules, the macro models and the kit's clock gate
+# compile, package first
 rtl=$(ls rtl/*.sv | grep -v '^rtl/rast_pkg.sv$')
 if ! iverilog -g2012 -gsupported-assertions -s rast_xcheck_tb -o "$work/xcheck.vvp" \
     rtl/rast_pkg.sv $rtl rtl/models/*.sv "$cells" tb/rast_xcheck_tb.sv > "$work/compile.log" 2>&1; then

@@ -128,8 +128,8 @@ module rast_latency_probe;
                          && bench.dut.u_ring.write_data[0];
   assign busy = bench.dut.u_ring.busy;
 
-  // Each view is read at a rising edge before the edge updates it. An SRAM pin is timed at the
-  // edge that samples it, and a register at the edge that loaded it, which is one edge earlier.
+  // each view is read before the rising edge updates it, so an SRAM pin is timed at the edge
+  // that samples it and a register at the edge that loaded it, one edge earlier
   int clk_edge = 0;
   int ring_edge = 0;
   int errors = 0;
@@ -165,7 +165,7 @@ module rast_latency_probe;
   int commit_wait_edge = 0;
   int commit_clk_cycles = 0;
 
-  // passthrough, as runs of edges with one latency
+  // passthrough latency runs
   logic [255:0] pass_history [0:7];
   int pass_latency = 0;
   int pass_edges = 0;

@@ -45,9 +45,8 @@ module rast_scan_tb;
     .scan_out       (scan_out)
   );
 
-  // both clocks at 10 ns in opposite phase
-  // A chain output that moves with the other clock, a falling edge or scan_in then changes
-  // between the two samples of one cycle.
+  // both clocks at 10 ns in opposite phase, so that a chain output that moves with the other
+  // clock, a falling edge or scan_in changes between the two samples of one cycle
   always #5 clk = ~clk;
 
   initial begin
@@ -55,7 +54,7 @@ module rast_scan_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
-  // per chain: bit sent before each edge, and scan_out after each edge
+  // sent and received bits per chain
   logic sent [CHAINS][HISTORY];
   logic early [CHAINS][HISTORY];
   logic late [CHAINS][HISTORY];
@@ -76,8 +75,8 @@ module rast_scan_tb;
   endfunction
 
   // zeros until every output is known, then ones, a random run and zeros to drain it
-  // The random run is short, since a chain full of random data makes every cell of the
-  // netlist toggle and the simulation several times slower.
+  // the random run is short, since a chain full of random data makes every cell of the
+  // netlist toggle and the simulation several times slower
   task automatic shift_domain(input int domain);
     int first;
     int last;
@@ -157,7 +156,7 @@ module rast_scan_tb;
     end
   endtask
 
-  // length, polarity and unknowns of one chain
+  // chain length and polarity
   int length [CHAINS];
   bit inverted [CHAINS];
   bit good [CHAINS];

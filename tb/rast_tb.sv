@@ -148,7 +148,7 @@ module rast_tb;
     end
   end
 
-  // case storage: bit 67, 131, 35 and 11 mark entries that no file line wrote
+  // case storage, where bits 67, 131, 35 and 11 mark entries that no file line wrote
   logic [67:0] fill_mem [0:SLOTS*FILL_SLOT-1];
   logic [131:0] tile_mem [0:SLOTS*TILE_SLOT-1];
   logic [35:0] config_mem [0:SLOTS*CONFIG_SLOT-1];
@@ -219,7 +219,7 @@ module rast_tb;
       return;
     end
 
-    // split the fill words into bin sets
+    // fill words into bin sets
     sets = 0;
     for (int i = 0; i < words; i++) begin
       if (i == 0 || fill_mem[slot*FILL_SLOT + i - 1][64]) begin
@@ -249,9 +249,10 @@ module rast_tb;
     $display("INFO case %s: %0d fill words, %0d tiles, %0d configuration writes", name, words, sets, configs);
   endtask
 
-  // bin sets built by the bench, one edge of full coverage shared by boxes
-  // the edge gives d far below -4 blur widths at every pixel, so a group that a feature touches
-  // reads 255 in every lane and any other group reads 0, which the walker rules alone decide
+  // bench bin sets
+  // one shared edge gives d far below -4 blur widths at every pixel, so a group that a
+  // feature touches reads 255 in every lane and any other group reads 0, as the walker
+  // rules alone decide
   localparam logic [63:0] FULL_EDGE = {18'h0, 1'b1, 1'b0, 20'h80000, 12'h0, 12'h0};
 
   int box_words [SLOTS];
@@ -326,9 +327,9 @@ module rast_tb;
       tile_mem[slot*TILE_SLOT + tile*256 + g] = {4'h0, touched[g] ? {128{1'b1}} : 128'h0};
   endfunction
 
-  // boxes one step either side of the walker limits, in x and then in y: a box inverted by one
-  // eighth, a widened box that ends on the last eighth of a group, and one that ends just before
-  // the tile with an odd radius
+  // boxes one step either side of the walker limits in x, then in y (a box inverted by one
+  // eighth, a widened box that ends on the last eighth of a group, and one that ends just
+  // before the tile with an odd radius)
   function automatic void box_limits(input int slot, input int radius);
     logic [63:0] features [$];
     features.push_back(box_feature(-99, 0, -100, 0));
@@ -801,7 +802,7 @@ module rast_tb;
   bit ring_mark_commit = 1'b0;
   real ring_commit_time = 0.0;
 
-  // tile count and status as the ring should see them
+  // expected tile count and status
   int count_history [0:63];
   int core_ring_low = 0;
   int core_ring_high = 0;
@@ -926,7 +927,7 @@ module rast_tb;
     n = ring_n();
     m = ring_m();
 
-    // core reset as seen from the ring, for status and count reads
+    // core reset seen by the ring
     if (!rst_n) begin
       if (core_ring_low == 0) begin
         old_count_low = count_history[(ring_edge - WINDOW) & 63];
@@ -951,7 +952,7 @@ module rast_tb;
     if (m == 5)
       ring_release_edge = ring_edge;
 
-    // what the node samples now: 0 must leave, 1 may leave, 2 must be dropped
+    // class of what the node samples now (0 must leave, 1 may leave, 2 must be dropped)
     slot = ring_edge & 7;
     ring_history_valid[slot] = ring_in_valid;
     ring_history_data[slot] = ring_in_data;
@@ -1160,7 +1161,7 @@ module rast_tb;
     end
   endtask
 
-  // configuration lines of a case, written as one burst
+  // case configuration burst
   task automatic write_config(input int slot, input int first_tile, input int last_tile);
     int seqs [$];
     int seq;
@@ -1286,7 +1287,7 @@ module rast_tb;
     wait_ring(2);
   endtask
 
-  // one case as a stream of tiles, or one tile at a time with the status checked after each
+  // case as a tile stream or tile by tile
   task automatic stream_case(input int slot, input int outstanding, input bit serial, input bit swap_first);
     int tiles;
     int begins_base;
@@ -1452,7 +1453,7 @@ module rast_tb;
     check_status(3'b000, "reset");
     check_count("reset");
 
-    // shadow registers hold what was written, in their named bits
+    // shadow register read-back
     for (int address = 0; address < SHADOW_REGS; address++)
       ring_write_accepted(6'(address), random_word()[15:0]);
     for (int address = 0; address < SHADOW_REGS; address++)
@@ -1737,7 +1738,7 @@ module rast_tb;
     wait_ring(4);
 
     // rst_n low across a single edge while a feature ends in every cycle of the walk
-    // the late reset is then high for one edge only, and it must still clear every stage, so
+    // the late reset is then high for one edge only and must still clear every stage, so
     // group 0 of the next tile (which no box touches) reads 0
     box_clear(1, "boxes");
     box_flood(1, 64);

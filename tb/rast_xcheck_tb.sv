@@ -89,7 +89,7 @@ module rast_xcheck_tb;
     end
   endtask
 
-  // core outputs, from eight edges into the reset and ten edges after its release
+  // core outputs known, from eight edges into reset and ten after release
   always @(posedge clk) begin
     if (!rst_n) begin
       core_up = 0;
@@ -115,7 +115,7 @@ module rast_xcheck_tb;
     end
   end
 
-  // ring output, likewise in ring_clk edges
+  // ring output known, likewise in ring_clk edges
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_up = 0;
@@ -182,7 +182,7 @@ module rast_xcheck_tb;
     #0.3 rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
-    // a small bin set: a square of four edges and its feature
+    // square bin set
     fill_word(1'b0, 1'b0, {18'h0, 1'b0, 1'b0, 20'h00800, 12'h000, 12'h100});
     fill_word(1'b0, 1'b0, {18'h0, 1'b0, 1'b0, 20'h00800, 12'h100, 12'h000});
     fill_word(1'b0, 1'b0, {18'h0, 1'b0, 1'b0, 20'h00800, 12'h000, 12'hF00});
@@ -193,7 +193,7 @@ module rast_xcheck_tb;
     @(posedge clk);
     tile_start <= 1'b0;
 
-    // ring traffic: a status read, a packet for another node, a radius write
+    // ring traffic
     repeat (12) @(posedge ring_clk);
     ring_send({1'b0, 3'd0, 6'h13, 1'b0, 1'b0, 4'h0, 16'h0});
     ring_send({1'b1, 3'd2, 6'h05, 1'b0, 1'b0, 4'h0, 16'h1234});
