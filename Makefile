@@ -45,7 +45,7 @@ STAMP_cts = flow/cts.mk flow/cts_macros.tcl flow/cts.tcl flow/scan_lib.tcl flow/
 	flow/slack_report.tcl
 STAMP_grt = flow/grt.mk flow/global_route.tcl
 STAMP_route =
-STAMP_eco = flow/eco.mk flow/eco.tcl flow/slack_report.tcl
+STAMP_eco = flow/eco.mk flow/eco.tcl flow/slack_report.tcl $(SDC)
 STAMP_final = flow/final.mk flow/final_report.tcl flow/slack_report.tcl
 
 .PHONY: FORCE
@@ -82,10 +82,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish
@@ -119,10 +120,23 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib $(
 clean:
 	rm -rf $(WORK_HOME)
 
+# clock latency and skew, and the Liberty models against the routed database
+.PHONY: integration-figures
+integration-figures: $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib
+	WORK_HOME=$(WORK_HOME) scripts/clock_report.tcl $(REPORTS)/rast_clock_report.csv \
+		$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	WORK_HOME=$(WORK_HOME) scripts/liberty_compare.tcl $(REPORTS)/rast_liberty_compare.csv
+
 # hand-off latency record from the bench with its probe
 .PHONY: latency-record
 latency-record:
 	python3 scripts/latency_record.py --out handoff/latency_record.csv
+
+# hand-off clone record from the placed database of the run named
+RUN_NAME ?= route-5
+.PHONY: clone-record
+clone-record: $(RESULTS)/3_place.odb
+	scripts/clone_record.tcl $< $(RUN_NAME) handoff/clone_record.csv
 
 # checks
 .PHONY: ci sim placed-netlist

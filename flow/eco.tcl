@@ -14,12 +14,21 @@ foreach corner $corners {
   }
 }
 
-# parasitics from the routed wires, read for each corner
-proc read_extracted { name } {
+# Extraction orders the wires of the session it runs in, which drops their patch shapes
+# and leaves the router unable to read them (checkConnectivity breaks, then a crash). Each
+# extraction therefore runs in a session of its own on a written database.
+proc read_extracted { database name } {
   set spef $::env(OBJECTS_DIR)/eco_$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+  set script $::env(OBJECTS_DIR)/eco_extract_$name.tcl
+  file delete $spef
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
@@ -49,8 +58,7 @@ proc eco_figures { name } {
   return $figures
 }
 
-define_process_corner -ext_model_index 0 X
-read_extracted before
+read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb before
 
 # The block's SDC finds its port budgets from the built tree, so it is read once the
 # extracted parasitics are in.
@@ -58,9 +66,9 @@ set ::clock_tree_built 1
 source $::env(RAST_SDC)
 set_propagated_clock [all_clocks]
 
+set before [eco_figures before]
 set ::slack_stage "eco, before"
 source flow/slack_report.tcl
-set before [eco_figures before]
 
 # master, place and connections of every cell, to find what the repairs changed
 proc cell_states { block } {
@@ -85,9 +93,8 @@ set original [cell_states $block]
 # repair
 global_route -start_incremental
 repair_design -verbose
-# Rebuffering on a routed database builds its trees from the global routes read back
-# from the guides, and stopped on one of them with RSZ-0074, so setup is repaired
-# without new buffers.
+# On a routed database the resizer rebuffers along global routes rebuilt from the stored
+# guides, and one of them broke (RSZ-0074), so setup is repaired without new buffers.
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -182,9 +189,8 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
 set arguments [concat [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log] $arguments]
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, when a
-# new neighbour takes the access point that its old wire used. That net's wire is
-# destroyed as well and the routing is run again.
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO
+# did not touch. That net's wire is destroyed as well and the routing is run again.
 proc route_eco { arguments } {
   set block [ord::get_db_block]
   set cleared {}
@@ -259,10 +265,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-read_extracted after
+set database $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $database
+read_extracted $database after
+set after [eco_figures after]
 set ::slack_stage "eco, after"
 source flow/slack_report.tcl
-set after [eco_figures after]
 
 # report
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -281,17 +289,17 @@ foreach check {slew capacitance fanout} {
     [dict get $before $check] [dict get $after $check]]
 }
 puts $report ""
-puts $report "cells added              $added"
-puts $report "cells removed            $removed"
-puts $report "cells resized            $resized"
-puts $report "nets rerouted            [llength $rerouted]"
+set counts [list "cells added" $added "cells removed" $removed "cells resized" $resized \
+  "nets rerouted" [llength $rerouted]]
 if { [llength $rerouted] > 0 } {
-  puts $report "nets rerouted after DRT-1231  [llength [lsort -unique $cleared]]"
-  puts $report "router violations after  $violations"
-  puts $report "antenna violations after $antennas"
+  lappend counts "nets rerouted after DRT-1231" [llength [lsort -unique $cleared]] \
+    "router violations after" $violations "antenna violations after" $antennas
 } else {
-  puts $report "router violations after  not routed again (no cell changed)"
+  lappend counts "router violations after" "not routed again (no cell changed)"
+}
+foreach {label value} $counts {
+  puts $report [format "%-34s %s" $label $value]
 }
 close $report
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+file rename -force $database $::env(RESULTS_DIR)/5_route.odb

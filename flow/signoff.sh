@@ -52,6 +52,8 @@ check fanout scripts/check_fanout.tcl "$results/6_final.odb"
 # raise by about four points, so it reads the placed database.
 check floorplan scripts/check_floorplan.tcl "$results/3_place.odb" -config flow/config.mk
 check scan_shift scripts/scan_shift.sh "$results/6_final.v"
+check pins python3 scripts/check_pins.py "$results/views/rast.lef"
+check clones scripts/test_clone_record.sh "$results/3_place.odb" signoff
 
 # verdict
 for key in $stale; do

@@ -56,6 +56,7 @@ flow_steps() {
   step early signoff run signoff/rast.toml --early "$results/3_place.odb" -j "$flow_cores" --out build/signoff/ci-early
   step floorplan scripts/check_floorplan.tcl "$results/3_place.odb" -config flow/config.mk
   step fanout scripts/check_fanout.tcl "$results/3_place.odb"
+  step clones scripts/test_clone_record.sh "$results/3_place.odb" ci
   step netlist make placed-netlist NUM_CORES="$flow_cores"
   step vt python3 scripts/check_vt.py "$results/3_place.v"
 }
