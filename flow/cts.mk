@@ -9,8 +9,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 export RAST_SDC = flow/rast_flow.sdc
 
-# repair margins, hold padded for signoff
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps before routing, because detailed routing took 5 to 8 ps of it
+# (route-3, route-4), and every hold buffer that the post-route stage adds below its 10 ps
+# costs a whole detailed routing pass.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
 
 # the stock metrics take four minutes a stage at this size, so each stage writes its slack
