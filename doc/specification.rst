@@ -645,7 +645,7 @@ width, which leaves about 87 um between them for the lanes.
      - ``pass_in``
      - 256
      - M6
-     - 0.384 um (six tracks)
+     - 0.256 um (four tracks), with a gap at each M6 supply strap
    * - east
      - ``pass_out``
      - 256
@@ -667,9 +667,11 @@ width, which leaves about 87 um between them for the lanes.
      - M5
      - 0.24 um at the south-west
 
-The 256 bits of a bus edge share about 106 um of core height, 0.41 um a bit,
-which leaves room for a pitch of six M6 tracks (0.384 um) once the supply
-straps are cleared. The north pins need 70 x 0.24 = 16.8 um, which makes the
+The 256 bits of a bus edge share about 106 um of core height, 0.41 um a bit.
+Once the tracks beside the M6 supply straps are cleared (the core's at 10.8 um
+and the SRAM grid's at 5.4 um over the macros' rows), the widest stride that
+fits is four M6 tracks (0.256 um), and the pins span 8.6 to 101.8 um.
+``flow/pins.tcl`` takes that stride from the free tracks. The north pins need 70 x 0.24 = 16.8 um, which makes the
 bin store channel wider than the 14 um minimum. It crosses on M6, with M7 for
 jogs, because the macros block only M1 to M4. It therefore takes M6 tracks
 from the lanes rather than M2 to M5. Bit ``i`` of ``pass_out`` lies at the

@@ -65,3 +65,27 @@ cell area leave out the six macros (4,936 um²).
      - 65,235 (2,634 hold buffers)
      - 9,326
      - ``route-3.rst``
+   * - route-4
+     - 8f9b79b
+     - detailed routing at commit b615859; the post-route repair was stopped and
+       the unrepaired layout went through fill, GDS and sign-off
+     - +26.0 extracted (slow)
+     - 0
+     - +2.2 extracted (fast)
+     - 0
+     - 0 after detailed routing
+     - not recorded
+     - not recorded
+     - ``route-4.rst``
+   * - route-5
+     - 8f9b79b
+     - GDS and whole sign-off, clean checkout of commit 0a170d5: SIGNOFF PASS,
+       own pin check failed on the stale pin order record
+     - +19.2 sign-off
+     - 0
+     - +11.3 sign-off
+     - 0
+     - 0
+     - 71,477 (9,606 hold buffers)
+     - 9,785
+     - ``route-5.rst``

@@ -10,6 +10,15 @@ synth = "$flow/results/asap7/rast/base/1_2_yosys.v"
 odb = "$flow/results/asap7/rast/base/6_final.odb"
 gds = "$flow/results/asap7/rast/base/6_final.gds"
 
+# hand-off views, committed in handoff/ and written again by make views
+[[rebuilt]]
+committed = "handoff/rast.lef"
+built = "$flow/results/asap7/rast/base/views/rast.lef"
+
+[[rebuilt]]
+committed = "handoff/rast_*.lib"
+built = "$flow/results/asap7/rast/base/views/rast_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_func.sdc"]
