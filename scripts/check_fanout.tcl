@@ -19,31 +19,11 @@ if {![file readable $design]} {
 }
 
 # database or netlist
-suppress_message ODB 227
-suppress_message ODB 394
-suppress_message ORD 2011
-if {[file extension $design] eq ".odb"} {
-  read_db $design
-} else {
-  if {$top eq ""} {
-    set top rast
-  }
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
-    read_lef $lef_dir/$macro.lef
-  }
-  read_verilog $design
-  link_design $top
+if {$top eq ""} {
+  set top rast
 }
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "check_fanout: no design in $design FAIL"
-  exit 1
-}
+source [file join [file dirname [info script]] read_design.tcl]
+set block [read_design $design $top check_fanout]
 
 # functional net sinks
 # a net that reaches a clock pin is a clock net, and tie cells are left to the flow's tie repair

@@ -27,27 +27,8 @@ if {![file readable $design]} {
   exit 1
 }
 
-foreach message {127 128 130 131 132 133 134 227 394} {
-  suppress_message ODB $message
-}
-if {[file extension $design] eq ".odb"} {
-  read_db $design
-} else {
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
-    read_lef $lef_dir/$macro.lef
-  }
-  read_def $design
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "check_floorplan: no design in $design FAIL"
-  exit 1
-}
+source [file join [file dirname [info script]] read_design.tcl]
+set block [read_design $design rast check_floorplan]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -29,18 +29,10 @@ read_sdc constraints/rast_func.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] read_design.tcl]
 # A database without its SPEF (the tree stage, or a route whose extraction is missing) is
 # timed on placement estimates, and every row says so.
-if { [file readable $spef] } {
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $spef
-  }
-  set parasitics spef
-} else {
-  utl::warn FLW 792 "clock_report: no $spef, parasitics estimated from placement"
-  estimate_parasitics -placement
-  set parasitics estimated
-}
+set parasitics [read_extracted $spef clock_report 792]
 
 # arrivals are stored only once the search has run
 sta::worst_slack_cmd max

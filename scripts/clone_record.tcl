@@ -62,26 +62,9 @@ if {$group_file ne ""} {
   close $channel
 }
 
-# database or netlist
-suppress_message ODB 227
-suppress_message ODB 394
-suppress_message ORD 2011
-if {[file extension $design] eq ".odb"} {
-  read_db $design
-} else {
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_verilog $design
-  link_design [file rootname [file tail $design]]
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "clone_record: no design in $design FAIL"
-  exit 1
-}
+# database or netlist, a netlist linked by its file name
+source [file join [file dirname [info script]] read_design.tcl]
+set block [read_design $design [file rootname [file tail $design]] clone_record]
 
 # flip-flops by register and index
 # Synthesis flattens each packed register to one index, copy-major, and scan swap keeps the name.

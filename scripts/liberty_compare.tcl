@@ -164,19 +164,12 @@ source $sdc
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
+source [file join [file dirname [info script]] read_design.tcl]
+
 # write_timing_model sets the derates aside, so the comparison does too
 unset_timing_derate
 
-if { [file readable $spef] } {
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $spef
-  }
-  set parasitics spef
-} else {
-  utl::warn FLW 801 "liberty_compare: no $spef, parasitics estimated from placement"
-  estimate_parasitics -placement
-  set parasitics estimated
-}
+set parasitics [read_extracted $spef liberty_compare 801]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
