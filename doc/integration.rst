@@ -58,7 +58,7 @@ routing inside the block uses M2 to M7 only, so the top may route signals
 over the block on M8 and M9 clear of the supply straps, and may run its own
 supply straps there on the block's pitches.
 
-The block's own static drop, from sign-off of run route-5 with each supply
+The block's own static drop, from sign-off of run route-6 with each supply
 ideal at the block's eleven M9 pin shapes of its net and the workload's
 activity, is 1.40% of VDD (9.8 mV) and 1.35% of VSS (9.4 mV) against the
 block's limit of 3%. The worst points are clock buffers in the south of the
@@ -79,7 +79,8 @@ timing with the tree inside the model.
 Clock insertion delay from the ``clk`` and ``ring_clk`` ports to the
 register and SRAM clock pins, measured by ``scripts/clock_report.tcl`` on the
 routed database of run route-5 with its extracted parasitics (``make
-integration-figures``), late arrivals:
+integration-figures``), late arrivals. The sign-off run route-6 rebuilt that
+database byte for byte.
 
 .. list-table::
    :header-rows: 1

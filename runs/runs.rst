@@ -89,3 +89,15 @@ cell area leave out the six macros (4,936 um²).
      - 71,477 (9,606 hold buffers)
      - 9,785
      - ``route-5.rst``
+   * - route-6
+     - 8f9b79b
+     - GDS and whole sign-off, clean checkout of commit 276baf6: SIGNOFF PASS,
+       every own check passing; the same layout as route-5
+     - +19.2 sign-off
+     - 0
+     - +11.3 sign-off
+     - 0
+     - 0
+     - 71,477 (9,606 hold buffers)
+     - 9,785
+     - ``route-6.rst``
