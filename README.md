@@ -84,8 +84,10 @@ Open, and known weaknesses:
 - Hold buffers: 9,606 of the 71,477 cells, 5,696 of them on scan inputs. They
   are the price of repairing hold to 20 ps before routing, which keeps the
   post-route stage idle and leaves +11.3 ps for the chip's flat timing.
-  Delay cells in place of buffers are barred by the platform's don't-use list
-  and were not tried (`runs/route-5.rst`).
+  Every one is a BUFx2 (700 um² in all, 7% of the cell area), about one to
+  a repaired pin, so delay cells, which the platform's don't-use list bars and
+  which were not tried, would save area rather than count
+  (`runs/route-5.rst`).
 - The Liberty models give clock to output 1.5 to 7.9 ps later than STA on the
   routed database, so a hold check at the top that starts at a `rast` output
   reads up to 3.8 ps better at the fast corner than flat timing
