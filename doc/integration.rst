@@ -58,7 +58,7 @@ routing inside the block uses M2 to M7 only, so the top may route signals
 over the block on M8 and M9 clear of the supply straps, and may run its own
 supply straps there on the block's pitches.
 
-The block's own static drop, from sign-off of run route-8 with each supply
+The block's own static drop, from sign-off of run route-10 with each supply
 ideal at the block's eleven M9 pin shapes of its net and the workload's
 activity, is 1.35% of VDD (9.5 mV) and 1.33% of VSS against the block's
 limit of 3%. The worst points are a filler and a clock buffer in the south of the
@@ -78,7 +78,7 @@ timing with the tree inside the model.
 
 Clock insertion delay from the ``clk`` and ``ring_clk`` ports to the
 register and SRAM clock pins, measured by ``scripts/clock_report.tcl`` on the
-routed database of run route-8 with its extracted parasitics (``make
+routed database of run route-10 with its extracted parasitics (``make
 integration-figures``), late arrivals.
 
 .. list-table::
@@ -94,21 +94,21 @@ integration-figures``), late arrivals.
    * - ``clk``
      - slow
      - 8,887
-     - 330.7
-     - 362.7
-     - 389.0
-     - 58.2
+     - 330.9
+     - 362.8
+     - 389.1
+     - 58.3
    * - ``clk``
      - fast
      - 8,887
-     - 195.2
-     - 215.5
-     - 231.4
+     - 195.3
+     - 215.6
+     - 231.5
      - 36.2
    * - ``ring_clk``
      - slow
      - 251
-     - 123.0
+     - 123.1
      - 127.0
      - 133.6
      - 10.6
@@ -128,8 +128,9 @@ port budgets allow.
 Hold inside the block is closed for a target of +6 ps at the fast corner,
 because a block's hold paths read a few picoseconds worse in the chip's flat
 timing (with both netlists and their parasitics) than alone. Release 1.1
-reaches +4.8 ps (run route-8), so the top keeps the remaining 1.2 ps as hold
-margin on paths inside ``rast`` when it times the chip flat.
+reaches +9.4 ps at the fast corner in both modes (run route-10). The block's
+post-route stage repairs hold to 8 ps with delay cells after routing, so
+that the target holds once the repaired nets are extracted again.
 
 Resets and configuration
 ------------------------
@@ -211,7 +212,7 @@ check of eight outputs on route-6's database at loads from 0 to 90 fF.
 every arc of both models with STA on the routed database and its extracted
 parasitics, at the SDC's load plus the pin's own capacitance, and fails on
 any arc that is optimistic or that it cannot compare. On the release 1.0
-models it failed all 4,396 arcs. On the models of run route-8 it passed
+models it failed all 4,396 arcs. On the models of run route-10 it passed
 every one. The models' values lie 0.005 to 0.015 ps on the safe side of STA's,
 and a few examples, rise, in ps:
 
@@ -226,43 +227,43 @@ and a few examples, rise, in ps:
    * - slow
      - clock to output (late)
      - ``pass_out[0]``
-     - 443.32
-     - 443.31
+     - 443.41
+     - 443.40
    * - slow
      - clock to output (late)
      - ``fmt_data[0]``
-     - 453.59
-     - 453.58
+     - 453.68
+     - 453.67
    * - slow
      - setup
      - ``fmt_ready``
-     - 38.71
-     - 38.70
+     - 38.63
+     - 38.62
    * - slow
      - hold
      - ``pass_in[0]``
-     - 164.94
-     - 164.93
+     - 165.04
+     - 165.03
    * - fast
      - clock to output (early)
      - ``pass_out[0]``
-     - 231.21
-     - 231.22
+     - 231.26
+     - 231.27
    * - fast
      - clock to output (early)
      - ``fill_ready``
-     - 227.85
-     - 227.86
+     - 227.91
+     - 227.92
    * - fast
      - setup
      - ``fmt_ready``
-     - 8.52
-     - 8.51
+     - 8.47
+     - 8.46
    * - fast
      - hold
      - ``fill_valid``
-     - 127.16
-     - 127.15
+     - 127.22
+     - 127.21
 
-The clock pin capacitance agrees (17.19 fF slow, 17.65 fF fast). All 4,396
+The clock pin capacitance agrees (17.22 fF slow, 17.68 fF fast). All 4,396
 compared arcs are in the report ``rast_liberty_compare.csv`` of that run.

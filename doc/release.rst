@@ -18,14 +18,22 @@ since a tag does not travel with a branch that is handed over.
      - route-6, a clean checkout of 276baf6
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
      - the first hand-off
-   * - 1.1
+   * - 1.1, first issue (superseded)
      - 1b3fe81
      - route-8, a clean checkout of 0bf8569
      - SIGNOFF OPEN, the hold target alone open; ``--release`` SIGNOFF FAIL on the open hold target alone
      - hold repaired to 15 ps before routing with the PDK's hold cells:
        2,574 hold cells for 10,282, 9,295.9 um² of cells for 9,785, 75.94 mW
        for 77.0; timing models that are never optimistic; the hold target of
-       +6 ps open at +4.8 ps
+       +6 ps missed at +4.8 ps
+   * - 1.1
+     - the commit that adds this note
+     - route-10, a clean checkout of b23b992
+     - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
+     - as the first issue, and the post-route stage repairs hold to 8 ps with
+       delay cells, routed with the clock tree's spacing rule taken off the
+       routed clock nets: hold +9.4 ps against the target of +6 ps, 2,577 hold
+       cells, 9,296.2 um², 75.94 mW
 
 Release 1.1: design and sign-off
 --------------------------------
@@ -38,54 +46,101 @@ Release 1.1: design and sign-off
    * - RTL
      - frozen at commit 8f9b79b
    * - flow, constraints and hand-off files
-     - commit 0bf8569
+     - commit b23b992
    * - sign-off run
-     - route-8: ``make signoff NUM_CORES=12 SIGNOFF_CORES=12
-       SIGNOFF_ARGS=--record`` in a clean checkout of 0bf8569
-       (``runs/route-8.rst``)
+     - route-10: ``make signoff NUM_CORES=12 SIGNOFF_CORES=12
+       SIGNOFF_ARGS=--record`` in a clean checkout of b23b992
+       (``runs/route-10.rst``)
    * - verdict
-     - SIGNOFF OPEN: 28 checks passed, ``goals`` open (hold +4.8 ps against
-       the release target of +6 ps, listed in ``signoff/pending``), and frozen,
-       antenna, levels, faults and record not applicable; every own check
-       passed (xcheck, vt_share, fanout, floorplan, scan_shift, pins, clones,
-       hold_cells)
+     - SIGNOFF PASS: 29 checks passed, and frozen, antenna, levels,
+       faults and record not applicable; every own check passed (xcheck,
+       vt_share, fanout, floorplan, scan_shift, pins, clones, hold_cells)
    * - release bars
-     - ``signoff run signoff/rast.toml --release`` on route-8's database: SIGNOFF
-       FAIL, 29 checks passed and ``goals`` failed, since the release bars allow
-       nothing open; ``record`` holds the run's figures equal to
-       ``runs/signoff.csv``
+     - ``signoff run signoff/rast.toml --release`` on route-10's database:
+       SIGNOFF PASS, 30 checks passed, nothing open; ``record`` holds the
+       run's figures equal to ``runs/signoff.csv``
    * - release commit
-     - 1b3fe81, which adds this note. After 0bf8569 only the documents,
-       ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
-       wrote), ``scripts/hold_split.tcl`` and the clone record's run name
-       changed; no file that the flow reads changed
+     - the commit that adds this note. After b23b992 only the documents
+       and ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
+       wrote) changed; no file that the flow reads changed
 
-Figures of the sign-off run: setup slack +26.7 ps and hold slack +4.8 ps over
-both modes and all corners at 941 ps, static drop 1.35% on VDD and 1.33% on VSS,
-75.94 mW on the workload, 63,769 cells (9,295.9 um²), 2,574 of them hold
-cells, beside six SRAM macros in 226.80 x 113.40 um. Drop and power rest on
-the SRAMs' stated full-rate power and are estimates, as is all timing through
-the SRAMs' typical-only models. ``runs/signoff.csv`` holds the figures.
+Figures of the sign-off run: setup slack +26.7 ps and hold slack +9.4 ps over
+both modes and all corners at 941 ps, static drop 1.35% on VDD and 1.33% on
+VSS, 75.94 mW on the workload (clock tree 7.45, registers 10.73, logic 11.81,
+SRAMs 45.95), 63,772 cells (9,296.2 um²), 2,577 of them hold cells, beside
+six SRAM macros in 226.80 x 113.40 um. Drop and power rest on the SRAMs'
+stated full-rate power and are estimates, as is all timing through the SRAMs'
+typical-only models. ``runs/signoff.csv`` holds the figures.
+
+Against release 1.0 (route-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.1 target
+   * - Hold-repair cells
+     - 10,282 (9,606 by that release's count)
+     - 2,577
+     - at most 3,000
+   * - Standard-cell area
+     - 9,784.6 um²
+     - 9,296.2 um²
+     - at most 9,400 um²
+   * - Power on the workload (estimate)
+     - 77.04 mW
+     - 75.94 mW
+     - below 77.0 mW
+   * - Hold slack, every mode, fast corner
+     - +11.3 ps
+     - +9.4 ps
+     - at least +6 ps
+   * - Setup slack, every mode
+     - +19.2 ps
+     - +26.7 ps
+     - at least 0
+
+Release 1.1: hand-off files
+---------------------------
+
+The files of release 1.0, rebuilt from route-10's layout: ``handoff/rast.lef``
+(unchanged since the first issue), ``handoff/rast_slow.lib`` and
+``handoff/rast_fast.lib`` (timing models with STA's late and early arrivals
+and the block's derates), ``handoff/rast_pin_order.csv``,
+``handoff/clone_record.csv`` (naming route-10) and
+``handoff/latency_record.csv``, with the integration notes
+(``doc/integration.rst``). ``scripts/liberty_compare.tcl`` passed all 4,396
+arcs of the models on route-10's routed database.
 
 Release 1.1: open items
 -----------------------
 
-- Hold at sign-off is +4.8 ps against the release target of +6 ps, which is
-  the margin the integration notes leave for the chip's flat timing
-  (``signoff/pending``, ``runs/route-7.rst``). The top keeps the difference.
-- The post-route stage adds cells only for a failing hold check, and its
-  incremental routing of new cells did not converge in route-7. The router
-  objected to the clock nets' double-spacing rule at the supply rails, and
-  with the rule taken off before the routing one pass left 76 ordinary
-  violations (``runs/route-7.rst``, runs eco-2 and eco-3).
+- The 679 scan links between clock leaves (route-6's count) take a delay cell
+  each; ordering the leaves by clock arrival was not tried.
+- The post-route stage routes its delay cells with the clock tree's spacing
+  rule taken off the routed clock nets, whose wires keep the spacing of the
+  full routing. It has routed three cells so (route-10); larger changes after
+  routing have not been tried with it.
 - signoff's RTL comparison rests 199 of 28,370 compare points on random
   cycles rather than a proof, and equivalence holds ``scan_en`` and
   ``test_mode`` at 0. ``scan_shift`` shifts a pattern through every chain of
   the routed netlist; capture in test mode is not simulated.
-- signoff's DRC on ASAP7 runs the flow's deck on the windows it draws and does
-  not judge the rules that stock blocks break.
+- signoff's DRC on ASAP7 runs the flow's deck on 56 of the die's 276 windows
+  and does not judge the rules that stock blocks break (25,391 markers).
 - Timing, drop and power through the SRAM macros rest on typical-only models
   and stated full-rate power, and are estimates.
+
+Release 1.1, first issue (superseded)
+-------------------------------------
+
+Commit 1b3fe81 handed over route-8 (a clean checkout of 0bf8569), which read
+SIGNOFF OPEN: 28 checks and every own check passed, and the release's hold
+target was missed at +4.8 ps, since detailed routing took 10.2 ps from the
+15 ps repaired before it and the post-route stage could not route new cells
+(``runs/route-7.rst``, ``runs/route-8.rst``). Its views were written from
+that layout; the release above replaces them.
 
 Release 1.0: design and sign-off
 --------------------------------

@@ -756,9 +756,12 @@ Hold is repaired after the tree and again after global routing to 15 ps at
 the fast corner. That is the sign-off target of 6 ps, which the integration
 notes leave for the chip's flat timing, plus the 8.7 ps that detailed routing
 took from the worst hold path in runs route-5 and route-6. Route-7 lost
-10.2 ps there and kept +4.8 ps, below that target. The post-route stage
-repairs only what fails on the extracted parasitics, because delay cells added
-after routing could not be routed incrementally in route-7. Only these repairs
+10.2 ps there and kept +4.8 ps, below that target, so the post-route stage
+repairs hold again to 8 ps on the extracted parasitics: the target and 2 ps
+for the nets that it routes again. Its incremental routing completes only
+with the clock tree's spacing rule taken off the already routed clock nets,
+which it does before routing (runs eco-3 and eco-4); route-10 added three
+delay cells there and kept +9.4 ps. Only these repairs
 may use the PDK's hold cells (``HB1xp67`` to ``HB4xp67``), which every other repair
 keeps on the don't-use list, because a register clocked 25 to 35 ps after its
 launch takes one ``HB4xp67`` (about 36 ps at FF) where it took two to four

@@ -85,7 +85,9 @@ others), the kind that further passes clear::
 
 So the post-route stage can route new cells once it takes the clock nets'
 rule off for its routing. That change, with the 7 ps margin that the release
-target needs, was found after route-8 had started and is not in release 1.1.
+target needs, was found after route-8 had started and is not in the first
+issue of release 1.1; runs eco-4 and route-9 (``route-9.rst``) put it into
+the flow at an 8 ps margin.
 
 The third pass of the stage moved one driver of each failing path to a slower
 flavour of the same layout instead, which needs no routing, and kept a move

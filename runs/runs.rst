@@ -204,3 +204,44 @@ recorded.
      - 3 added
      - not recorded
      - ``route-7.rst``
+   * - eco-4
+     - 8f9b79b
+     - the post-route stage of commit 4e94891 alone on a copy of route-8's
+       routed database: the clock nets' spacing rule taken off, hold repaired
+       to 8 ps, two routing passes
+     - +26.7 extracted (slow)
+     - 0
+     - +9.4 extracted (fast)
+     - 0
+     - 0 after the second pass
+     - 63,772
+     - 3 added
+     - not recorded
+     - ``route-9.rst``
+   * - route-9
+     - 8f9b79b
+     - GDS and whole sign-off at commit 4e94891, in a copy of route-8's work
+       folder from the post-route stage on; its views went to release 1.1.
+       ``goals`` failed on the stale hold row of the pending list alone
+     - +26.7 sign-off
+     - 0
+     - +9.4 sign-off
+     - 0
+     - 0
+     - 63,772
+     - 2,577
+     - 9,296.2
+     - ``route-9.rst``
+   * - route-10
+     - 8f9b79b
+     - GDS and whole sign-off, clean checkout of commit b23b992: SIGNOFF PASS,
+       every own check passing; release 1.1
+     - +26.7 sign-off
+     - 0
+     - +9.4 sign-off
+     - 0
+     - 0
+     - 63,772
+     - 2,577
+     - 9,296.2
+     - ``route-10.rst``

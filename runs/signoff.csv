@@ -1,16 +1,16 @@
 name,figure,value
 rast,bench_pass_cycles,2
 rast,bench_tile_cycles,6156
-rast,cell_area_um2,9295.87
+rast,cell_area_um2,9296.18
 rast,core_area_um2,24989
 rast,die_area_um2,25719.1
 rast,excepted_endpoints,524
 rast,exceptions,14
-rast,hold_slack_ns,0.004846
+rast,hold_slack_ns,0.009417
 rast,max_delays_ns,0.941
 rast,period_ns,0.941
-rast,power_mw,75.9409
-rast,setup_slack_ns,0.026747
+rast,power_mw,75.9413
+rast,setup_slack_ns,0.026744
 rast,synth_cells,59391
 rast,timed_endpoints,38902
-rast,wire_length_um,313280
+rast,wire_length_um,313284

@@ -10,54 +10,52 @@ beamlet formatter reads, and a 256-bit blanking bus of the west neighbour
 crosses the block in two flop stages. The block is a flat hard macro in the
 ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 
-![routed layout](runs/route-8.png)
+![routed layout](runs/route-10.png)
 
-The routed layout of route-8, the sign-off run of release 1.1.
+The routed layout of route-10, the sign-off run of release 1.1.
 
-Release 1.1 (commit 1b3fe81, sign-off run route-8 at commit 0bf8569) takes
-back the area and power of release 1.0's hold repair: 2,574 hold cells where
-there were 10,282, 9,295.9 um² of cells where there were 9,785, and 75.94 mW
-on the workload where there were 77.04. One clean `make signoff` read SIGNOFF
-OPEN, with 28 checks passing and every own check passing. The one item open
-is the release's hold target: sign-off reads +4.8 ps of hold against the
-+6 ps that the integration notes leave for the chip's flat timing, and
-`signoff/pending` lists it with the three attempts that missed it. Every hold
-check of the block passes. The release bars (`signoff run --release`) read
-SIGNOFF FAIL on that item alone, so release 1.1 is **not signed off**.
-Release 1.0 (commit 21276c7, run route-6) signed off with SIGNOFF PASS.
-`doc/release.rst` has both.
+Release 1.1 (the commit that adds this text, sign-off run route-10 at
+commit b23b992) takes back the area and power of release 1.0's hold repair: 2,577 hold cells
+where there were 10,282, 9,296.2 um² of cells where there were 9,785, and
+75.94 mW on the workload where there were 77.04, with hold at +9.4 ps at
+the fast corner against the release target of +6 ps. One clean `make
+signoff` read SIGNOFF PASS, with every own check passing, and the release
+bars (`signoff run --release`) read SIGNOFF PASS on its database. An earlier
+issue of release 1.1 (commit 1b3fe81, run route-8) missed the hold target at
++4.8 ps and is superseded. Release 1.0 (commit 21276c7, run route-6) signed
+off with SIGNOFF PASS. `doc/release.rst` has all three.
 
 ## Targets and results
 
-Figures are those of the sign-off run route-8 (`make signoff` in a clean
-checkout of commit 0bf8569, RTL of the frozen commit 8f9b79b), and of the
+Figures are those of the sign-off run route-10 (`make signoff` in a clean
+checkout of commit b23b992, RTL of the frozen commit 8f9b79b), and of the
 bench and CI on the same RTL. The release 1.1 targets are the project's own
 (`[[goal]]` entries in `signoff/rast.toml` and the own check `hold_cells`).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +26.7 ps, every mode and corner | route-8, sign-off |
-| Hold, 8 ps uncertainty | ≥ 0 | +4.8 ps, every mode and corner | route-8, sign-off |
-| Hold at sign-off, release 1.1 | ≥ +6 ps | +4.8 ps, **open** (`signoff/pending`) | route-8, sign-off |
-| Hold cells, release 1.1 | ≤ 3,000 | 2,574 (2,510 `HB4xp67`, 64 `BUFx2`), 260.8 um² | route-8, `check_hold_cells.tcl` |
-| Standard-cell area, release 1.1 | ≤ 9,400 um² | 9,295.9 um² | route-8, sign-off |
-| Power on the workload, release 1.1 | below 77.0 mW | 75.94 mW: clock tree 7.45, registers 10.73, logic 11.81, SRAMs 45.95 (an estimate) | route-8, sign-off |
-| Static IR drop | ≤ 3% per rail | 1.35% VDD, 1.33% VSS (an estimate: SRAMs at their stated full-rate power) | route-8, sign-off |
-| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-8, sign-off |
-| Equivalence, RTL comparison, gate simulation | pass | pass | route-8, sign-off |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +26.7 ps, every mode and corner | route-10, sign-off |
+| Hold, 8 ps uncertainty | ≥ 0 | +9.4 ps, every mode and corner | route-10, sign-off |
+| Hold at sign-off, release 1.1 | ≥ +6 ps | +9.4 ps at FF, `func` and `shift` | route-10, sign-off |
+| Hold cells, release 1.1 | ≤ 3,000 | 2,577 (2,513 `HB4xp67`, 64 `BUFx2`), 261.1 um² | route-10, `check_hold_cells.tcl` |
+| Standard-cell area, release 1.1 | ≤ 9,400 um² | 9,296.2 um² | route-10, sign-off |
+| Power on the workload, release 1.1 | below 77.0 mW | 75.94 mW: clock tree 7.45, registers 10.73, logic 11.81, SRAMs 45.95 (an estimate) | route-10, sign-off |
+| Static IR drop | ≤ 3% per rail | 1.35% VDD, 1.33% VSS (an estimate: SRAMs at their stated full-rate power) | route-10, sign-off |
+| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-10, sign-off |
+| Equivalence, RTL comparison, gate simulation | pass | pass | route-10, sign-off |
 | Throughput, workload tile (6,144 edges) | ≤ 6,200 cycles between `tile_done` | 6,156 cycles | bench, run `workload` |
 | Passthrough latency | exactly 2 cycles | 2 cycles | same run |
 | Edge-bin read to tile-buffer write | ≤ 11 cycles | 11 cycles in every group, and an RTL assertion | `handoff/latency_record.csv` |
-| Cells | about 52,000 planned | 59,391 synthesized (the specification now plans about 59,000); 63,769 routed | route-8 |
+| Cells | about 52,000 planned | 59,391 synthesized (the specification now plans about 59,000); 63,772 routed | route-10 |
 | Starting utilization | 53% | 52.0% on the synthesized netlist | place-1, CI |
-| Outline | 2:1, long side west–east | 226.80 x 113.40 um, frozen | route-8 |
-| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-8, `check_floorplan.tcl` |
-| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,769 cells) | route-8 |
-| Largest functional fanout | ≤ 24 sinks | 24 | route-8 |
-| Port budgets | fill 425, tile 470, fmt 510/470, pass 375 ps, ring 4 ns | met | route-8, sign-off |
-| Clock port skew, `clk` | ≤ 47 ps over the port registers | 23.9 ps at SS | route-8, sign-off |
-| Line and branch coverage | ≥ 90% | 99.6% lines, 98.6% branches | route-8, sign-off; CI |
-| Mutants | 26 of 30, 14 of 20 | 50 of 50 caught | route-8, sign-off; CI |
+| Outline | 2:1, long side west–east | 226.80 x 113.40 um, frozen | route-10 |
+| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-10, `check_floorplan.tcl` |
+| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,772 cells) | route-10 |
+| Largest functional fanout | ≤ 24 sinks | 24 | route-10 |
+| Port budgets | fill 425, tile 470, fmt 510/470, pass 375 ps, ring 4 ns | met | route-10, sign-off |
+| Clock port skew, `clk` | ≤ 47 ps over the port registers | 23.9 ps at SS | route-10, sign-off |
+| Line and branch coverage | ≥ 90% | 99.6% lines, 98.6% branches | route-10, sign-off; CI |
+| Mutants | 26 of 30, 14 of 20 | 50 of 50 caught | route-10, sign-off; CI |
 
 Figures that rest on the SRAM macros' typical-only timing and power are
 estimates.
@@ -84,12 +82,15 @@ Closed:
   pin on a buffer of its own, repair at both corners with hold to 15 ps
   before routing by the PDK's hold cells (`flow/hold_repair.tcl`), and a
   post-route repair stage (`flow/eco.tcl`) on the routed database with
-  extracted parasitics at both corners. Stages are redone when the content of
+  extracted parasitics at both corners, which repairs hold to 8 ps with the
+  same cells and routes them with the tree's spacing rule taken off the
+  routed clock nets. Stages are redone when the content of
   their inputs changes (`scripts/stamp.sh`).
 - Closure: one clean `make signoff` read SIGNOFF PASS with every own check
-  passing for release 1.0 (route-6). Release 1.1 (route-8) cut the hold cells
-  from 10,282 to 2,574 and the cell area from 9,785 to 9,295.9 um²
-  (`runs/hold-1.rst`, `runs/route-7.rst`, `runs/route-8.rst`).
+  passing for release 1.0 (route-6), and for release 1.1 (route-10), which
+  cut the hold cells from 10,282 to 2,577 and the cell area from 9,785 to
+  9,296.2 um², and holds +9.4 ps of hold for the chip's flat timing
+  (`runs/hold-1.rst`, `runs/route-7.rst` to `runs/route-10.rst`).
 - Timing models that are never optimistic: STA's early arrivals at FF and
   late arrivals at SS with the block's derates, held to STA by
   `scripts/liberty_compare.tcl` (`doc/integration.rst`, Views).
@@ -97,23 +98,15 @@ Closed:
   and 1.1 (`doc/release.rst`).
 
 Open, and known weaknesses:
-- Hold at sign-off is +4.8 ps against the release target of +6 ps
-  (`signoff/pending`). Detailed routing took 10.2 ps from the worst path, which
-  the pre-route margin of 15 ps did not cover, and neither delay cells added
-  after routing (whose incremental routing did not converge) nor moving the
-  drivers to RVT (which left their nets without extracted wires) repaired it.
-  A larger pre-route margin would repair the scan links that are launched and
-  captured on one leaf, which keep 15 to 19 ps, and break the limit of 3,000
-  hold cells. The top keeps the difference as hold margin on paths inside
-  `rast` in its flat timing.
-- The post-route stage adds cells only for a hold check that fails, because
-  its routing of new cells did not converge in route-7. Every one of the
-  router's 1,362 complaints there was a clock net with the tree's
-  double-spacing rule too close to a supply rail, far from the new cells; with
-  that rule taken off the clock nets before the routing, one pass left 76
-  ordinary violations (runs eco-2 and eco-3 in `runs/route-7.rst`). That
-  change and a 7 ps post-route margin are the next step toward the +6 ps hold
-  target.
+- The scan chains are stitched by clock leaf, and the 679 links that cross
+  from one leaf to another (route-6's count, `runs/hold-1.rst`) take a delay
+  cell each. Ordering the leaves by clock arrival, so that no link starts from
+  a register clocked earlier than the one that captures it, would stretch the
+  chains across the die and was not tried.
+- The post-route stage routes its few delay cells only with the clock tree's
+  spacing rule taken off the clock nets, whose wires keep the spacing that
+  the full routing gave them. A larger change after routing (a functional
+  ECO) has not been tried with it.
 - signoff's RTL comparison rests 199 of 28,370 compare points (lane stage
   registers and profile coverage bits) on 20,000 random cycles rather than a proof, and
   equivalence and RTL comparison hold `scan_en` and `test_mode` at 0. The own
@@ -155,7 +148,7 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `make ci` | the test command (`scripts/ci.sh`), below |
 | `make sim` | the bench runs on the RTL, through `signoff run --only design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs change |
-| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks (97 minutes at 12 threads on a 15-core, 47 GB machine (route-8)) |
+| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks (93 minutes at 12 threads on a 15-core, 47 GB machine, route-10) |
 | `make views` | the hand-off views of the final layout |
 | `make integration-figures` | clock latency and skew, and the Liberty models against STA, on the routed database |
 | `make latency-record`, `make clone-record` | the hand-off records |
@@ -184,5 +177,5 @@ setting the pace:
 | flow | `vt` | the SLVT share | 0 |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table). The
-figures above come from route-8 at commit 0bf8569, whose record is
-`runs/route-8.rst`, and `runs/signoff.csv` holds its sign-off figures.
+figures above come from route-10 at commit b23b992, whose record is
+`runs/route-10.rst`, and `runs/signoff.csv` holds its sign-off figures.
