@@ -27,7 +27,7 @@ since a tag does not travel with a branch that is handed over.
        for 77.0; timing models that are never optimistic; the hold target of
        +6 ps missed at +4.8 ps
    * - 1.1
-     - the commit that adds this note
+     - 41d815b
      - route-10, a clean checkout of b23b992
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
      - as the first issue, and the post-route stage repairs hold to 8 ps with
@@ -60,7 +60,7 @@ Release 1.1: design and sign-off
        SIGNOFF PASS, 30 checks passed, nothing open; ``record`` holds the
        run's figures equal to ``runs/signoff.csv``
    * - release commit
-     - the commit that adds this note. After b23b992 only the documents
+     - 41d815b, which adds this note. After b23b992 only the documents
        and ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
        wrote) changed; no file that the flow reads changed
 

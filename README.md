@@ -14,8 +14,8 @@ ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 
 The routed layout of route-10, the sign-off run of release 1.1.
 
-Release 1.1 (the commit that adds this text, sign-off run route-10 at
-commit b23b992) takes back the area and power of release 1.0's hold repair: 2,577 hold cells
+Release 1.1 (commit 41d815b, sign-off run route-10 at commit b23b992)
+takes back the area and power of release 1.0's hold repair: 2,577 hold cells
 where there were 10,282, 9,296.2 um² of cells where there were 9,785, and
 75.94 mW on the workload where there were 77.04, with hold at +9.4 ps at
 the fast corner against the release target of +6 ps. One clean `make
