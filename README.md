@@ -157,22 +157,22 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `python3 model/check_model.py` | the model's self-checks |
 
 `make ci` runs two groups side by side, each with half the cores. A clean run
-on this machine's 15 cores took 14 minutes (839 s, at commit 0bf8569, with
-the sign-off run route-8 routing beside it at 12 threads), the flow group
-setting the pace:
+from an empty home folder on this machine's 15 cores, with nothing else
+running, took 12 minutes (691 s, at commit 193056b), the flow group setting
+the pace:
 
 | Group | Step | What it checks | Seconds |
 |---|---|---|---|
-| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 199 |
-| function | `model` | the reference model's self-checks | 1 |
+| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 104 |
+| function | `model` | the reference model's self-checks | 2 |
 | function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 1 |
-| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 83 |
-| function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 1 |
-| flow | `place` | synthesis, floorplan and placement (`make place`) | 773 |
-| flow | `early` | `signoff run --early` on the placed database | 58 |
+| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 72 |
+| function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 2 |
+| flow | `place` | synthesis, floorplan and placement (`make place`) | 643 |
+| flow | `early` | `signoff run --early` on the placed database | 41 |
 | flow | `floorplan` | the floorplan targets (`scripts/check_floorplan.tcl`) | 2 |
 | flow | `fanout` | the largest functional fanout | 3 |
-| flow | `clones` | the clone check on the placed database, and its bad cases | 2 |
+| flow | `clones` | the clone check on the placed database, and its bad cases | 1 |
 | flow | `netlist` | the placed netlist written | 1 |
 | flow | `vt` | the SLVT share | 0 |
 
