@@ -11,6 +11,19 @@ gave findings 12 to 16. Each row gives the failing case, its severity, the fix
 now in the design and what covers it. Bench runs are named by their ``+test``
 argument.
 
+Release 1.2, the tone reversal built as a functional ECO on release 1.1's
+routed database, was reviewed in the same way against the requirements and the
+signed-off design of release 1.1. Its function held in the common cases.
+Findings 17 to 20 concern how the ECO is built and signed off. In their rows,
+a check of signoff or an own check is that of the release 1.2 sign-off
+configuration (``signoff/rast_tone.toml``). The review left four questions to
+the runs: the setup slack of the path from the lane sums to the word register
+with the added XOR at the slow corner, the hold from the tone copies to the
+gated word registers, whether the incremental router completes with the new
+cells and the clock leaves they join, and the sink counts of the scan enable
+and clock leaf nets that the new flip-flops join. The release 1.2 sign-off run
+covers them with signoff's slack, routing and electrical checks.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 30 22
@@ -133,3 +146,58 @@ argument.
      - Bit 20 of a response marks a refused write, and the commit register
        reads busy until the handshake has ended.
      - ``ring`` (writes while busy, busy polled until it falls)
+   * - 17
+     - The active ``tone``, placed beside its loads and clocked from the
+       nearest ungated leaf, copies the shadow bit at every edge, so a
+       ``control`` write of tone 1 during a tile, with no commit, inverts the
+       rest of that tile through an unqualified crossing. On a word register
+       leaf it loads only with a word, so group 0 of the first tile after a
+       commit keeps the old tone.
+     - serious
+     - Each new flip-flop takes the clock net of its counterpart in the
+       synthesized patched netlist. ``cfg_tone`` is a leaf under the
+       configuration clock gate, placed with the other active configuration
+       registers, its copies run on ungated ``clk``, and the qualified
+       crossing entry names ``ring_tone`` and ``cfg_tone``.
+     - ``equiv`` (register clocks) and ``crossings``, and bench runs on the
+       RTL and in ``gatesim`` of a tone write without a commit during a tile,
+       a commit between tiles (every group of the next tile inverted, group 0
+       included) and a core reset (the next tile at tone 0), in the release
+       1.2 sign-off run
+   * - 18
+     - A diff of release 1.1's synthesized netlist against the patched one
+       lists hundreds of renumbered combinational cells whose old versions
+       are still placed. New names clash with placed instances, removing the
+       old gates breaks the frozen placement, and routed nets no longer match
+       synthesized ones after repair and 2,577 hold cells.
+     - serious
+     - The ECO is an explicit list of named changes that removes nothing (an
+       XOR at the D pin of each tile-buffer write data register, the new
+       registers under their synthesized names, and the read-back of bit 2 as
+       a gate added at the ring's read data register). Equivalence with the
+       synthesized patched RTL proves it.
+     - the ECO stage's report of cells added, removed and moved, and
+       ``frozen``, ``equiv`` and ``rtl``, in the release 1.2 sign-off run
+   * - 19
+     - With ``rtl/`` and ``tb/`` at release 1.2, the locked testbench fails
+       CI's lock step, and ``make signoff`` lays out release 1.2 from scratch
+       instead of rebuilding release 1.1's database. A changed script of a
+       release 1.1 stage also changes the start.
+     - serious
+     - ``rtl/``, ``tb/``, the cases and every script of the release 1.1
+       stages stay unchanged. The change is a patch in ``eco/`` that make
+       applies to a copy, and release 1.2 has its own sign-off configuration
+       with the same limits, a ``[frozen]`` start and its own targets.
+     - CI's ``lock`` check on the landing, and the rebuilt start matching
+       route-10's figures in the release 1.2 sign-off run
+   * - 20
+     - The own check ``scan_shift`` compares the flushed chain lengths with
+       the chain list of release 1.1's clock tree stage, so a chain that
+       gains a flip-flop fails. The own check ``clones`` reads release 1.1's
+       placed database, so a tone copy listed in the clone record is not
+       found, and the test of that check expects six groups.
+     - serious
+     - The ECO writes its own scan chain list and clone record from its final
+       database, and the own checks of release 1.2 read those.
+     - ``scan_shift`` and ``clones`` of release 1.2 on the ECO's records, in
+       the release 1.2 sign-off run

@@ -291,12 +291,36 @@ A tile has 256 groups of 4 x 4 pixels, numbered ``g = 16·r + c`` with group
 row ``r`` and column ``c``. Group ``g`` holds pixels ``p = 4c + i``,
 ``q = 4r + j`` for ``i, j`` in 0 to 3, and pixel ``(i, j)`` of the group is lane
 ``l = 4j + i``. The group's word is 128 bits with ``G`` of lane ``l`` in bits
-``8l + 7 : 8l``.
+``8l + 7 : 8l``, inverted while the active ``tone`` is 1 (section Tone).
 
 The formatter port sends each tile as 512 beats. Beat ``2g`` is bits 63:0 of
 word ``g`` (lanes 0 to 7) and beat ``2g + 1`` is bits 127:64 (lanes 8 to 15).
 ``fmt_last`` is high on beat 511 only. Tiles are sent in the order of their
 ``tile_done`` pulses, and the beats of two tiles never interleave.
+
+Tone
+----
+
+Release 1.2 adds bit 2 of ``control``, ``tone``. While the active ``tone`` is
+0, every lane's byte of a tile buffer word holds ``G`` as above. While it is 1,
+the byte holds ``255 − G``, which is ``G`` with its 8 bits inverted. Pixels
+outside every feature and the pixels of an empty group then read 255, and a
+pixel with ``G`` at 255, which includes every saturated sum, reads 0. The sum,
+its rounding and clamping, the order of words and beats, ``fmt_last``, tile
+sequencing, the status flags and ``tile_count`` do not depend on the tone.
+
+``tone`` is a shadow bit like the others. It is copied into the active
+configuration only when a commit is applied, a ring reset keeps it, and a read
+of ``control`` returns it as written. The active ``tone`` is 0 after a core
+reset. A commit is applied only while no tile is begun or in the pipeline, so
+every word of a tile is written with the tone that was active when the tile
+began. A commit may be applied while the formatter port is still reading a
+full tile buffer. That buffer keeps the values it was written with, and its
+remaining beats leave unchanged. Only tiles that begin after the commit take
+the new tone.
+
+In release 1.1 bit 2 of ``control`` is not named, so a write of it has no
+effect and a read returns 0.
 
 Fill port
 ---------
@@ -440,9 +464,9 @@ name.
      - walker radius ``R``, unsigned, eighths of a pixel
    * - 0x11
      - ``control``
-     - 0 ``enable``, 1 ``clear_status``
+     - 0 ``enable``, 1 ``clear_status``, 2 ``tone``
      - shadow
-     - tiles begin only with ``enable`` 1. ``clear_status`` clears the sticky flags when the commit is applied
+     - tiles begin only with ``enable`` 1. ``clear_status`` clears the sticky flags when the commit is applied. ``tone`` 1 inverts the gray values of tiles that begin after the commit (section Tone, release 1.2)
    * - 0x12
      - ``commit``
      - 0 ``busy``
@@ -501,7 +525,7 @@ Core reset, ``rst_n`` low:
   not yet fully sent are abandoned, the sticky flags are cleared and
   ``tile_count`` returns to 0.
 - The active configuration returns to its defaults (corrections 0, radius 64,
-  enable 1). Software commits again after a core reset.
+  enable 1, tone 0). Software commits again after a core reset.
 - The ring node, the shadow registers and a commit in progress are not
   affected. A commit that is waiting is applied after the reset ends. One that
   was already applied keeps ``busy`` until its handshake ends, and its values

@@ -49,6 +49,10 @@ Formats
 The widths that follow from these values are ``BASE_W`` = 11 and
 ``SLOPE_W`` = 8.
 
+From release 1.2, the tile buffers hold ``255 − G`` instead of ``G`` while
+the active ``tone`` is 1, which is ``G`` with its 8 bits inverted (interface
+manual, section Tone). The error study and the bounds below concern ``G``.
+
 Profile
 -------
 

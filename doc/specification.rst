@@ -71,7 +71,8 @@ configuration to the core through the configuration crossing.
      - ``rast_tile_wr``
      - ``u_tile_wr``
      - ``clk``
-     - Rounds the sums to gray and writes one 128-bit word per group
+     - Rounds the sums to gray, inverts them while the active tone is 1
+       (release 1.2), and writes one 128-bit word per group
    * - Formatter port
      - ``rast_fmt``
      - ``u_fmt``
@@ -154,8 +155,9 @@ added.
      - coverage sum, a single-cycle saturating loop, into the lane's ``sum``
    * - 10
      - tile writer
-     - gray rounding, and the word and its write request into registers
-       beside the tile buffers, with ``tile_last_word``
+     - gray rounding, the tone inversion (release 1.2), and the word and its
+       write request into registers beside the tile buffers, with
+       ``tile_last_word``
    * - 11
      - tile buffer
      - the SRAM samples the write, and tile control samples
@@ -222,9 +224,10 @@ holds the next selected features, and the edges of successive features issue
 back to back. A group that no feature touches issues one empty token, which
 writes zero gray.
 
-Three nets are wide by structure, and timing-driven cloning would never pick
+Four nets are wide by structure, and timing-driven cloning would never pick
 them because their paths have large slack. They are replicated in the RTL to
-keep each functional net at 24 sinks or fewer.
+keep each functional net at 24 sinks or fewer. The fourth, the active tone,
+comes with release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +244,9 @@ keep each functional net at 24 sinks or fewer.
    * - formatter half select
      - 64 multiplexers
      - one for each 24 multiplexers or fewer
+   * - active tone (release 1.2)
+     - 128 XORs of the tile writer
+     - eight (``tone_copy`` in ``rast_tile_wr``), one for each 16 XORs
 
 Each copy is listed in the clone record with its reason.
 
@@ -289,6 +295,37 @@ which reads the full buffers in the order in which they completed.
 tile is begun or in the pipeline. A committed configuration is applied only
 then, and a waiting commit holds back the next begin. A commit therefore
 costs about 12 cycles once, not for each tile.
+
+Tone
+====
+
+Release 1.2 adds the ``tone`` bit of ``control``, whose effect at the ports
+is given in the interface manual (section Tone). The tile writer inverts the
+gray values between the gray clamp and the word register, at edge 10. Each of
+the 128 bits of the word passes through one XOR with the tone on its way into
+the word register, so the edge-bin read to tile-buffer write latency stays 11
+cycles and no stage is added. With ``LANES`` at 8 the XORs take the whole
+word, the holding register's half included.
+
+The active tone (``cfg_tone`` in ``u_cfg_cdc``) is a register of the active
+configuration under the configuration clock gate. The core reset clears it,
+and it is loaded only when a commit is applied. It reaches the tile writer
+through eight registered copies on ungated ``clk`` (``tone_copy[0]`` to
+``tone_copy[7]`` in ``u_tile_wr``). Copy ``k`` drives the 16 XORs of bits
+``16k + 15 : 16k``, which are the bytes of two lanes, so no net of the tone
+drives more than 24 sinks. The copies are replicas and are listed in the
+clone record.
+
+The copies follow ``cfg_tone`` one cycle later. The active tone changes only
+while no tile is begun or in the pipeline, and the first word of a tile is
+registered at least ten cycles after its begin, so the copies always hold the
+tone of the tile whose words they invert. The path from the copies to the word
+register is timed as an ordinary single-cycle path.
+
+The shadow bit (``ring_tone`` from ``u_ring``) is clocked by ``ring_clk`` like
+the other shadow bits of ``control``, has no reset and is read back in bit 2.
+Its copy into ``cfg_tone`` is part of the qualified configuration crossing
+(section Configuration handshake).
 
 Clocks, resets and modes
 ========================
@@ -387,8 +424,9 @@ handshake.
 shadow registers and to ``commit`` are refused while it is 1. The shadow
 registers are therefore stable whenever the core can copy them, and the copy
 is a qualified crossing, enabled by the synchronized request, with no
-separate synchronizer. The active configuration registers are clock gated
-by the copy enable or the core reset.
+separate synchronizer. From release 1.2 it also copies ``ring_tone`` into
+``cfg_tone``. The active configuration registers are clock gated by the copy
+enable or the core reset.
 
 The acknowledge is not cleared by the core reset. It falls only once the
 synchronized request is low. If the reset cleared it shortly after a copy,
@@ -432,7 +470,8 @@ floorplan, except the six flip-flops of the two reset synchronizers, which
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``, and
 again after the clock tree, leaf by leaf, with the same ports and lengths. Chains 0
 to 6 are on ``clk`` and chain 7 is on ``ring_clk``, and no chain mixes
-clocks. Chain 7 holds the 248 flip-flops of the ring node. The core's
+clocks. Chain 7 holds the 248 flip-flops of the ring node, and 249 with the
+shadow tone bit of release 1.2. The core's
 flip-flops are spread evenly over chains 0 to 6, and the synthesized netlist
 gives their number and so the chain length. In the RTL, ``scan_out`` is tied
 low and ``scan_in`` is unread.
@@ -460,7 +499,7 @@ with the test enable on ``scan_en``. The gated registers therefore shift in
    * - range table entries
      - ``rast_walker``
      - entry write
-   * - active configuration
+   * - active configuration, with ``cfg_tone`` from release 1.2
      - ``rast_cfg_cdc``
      - copy of a commit, or core reset
    * - tile writer word and holding registers
@@ -749,8 +788,8 @@ a macro halo, fed by its rails from the nearest M5 strap.
 ``clk`` enters at the south and drives one tree over the core, with the clock
 gates as its last level. The port registers are clocked close to the mean
 arrival, from which the port budgets count. ``ring_clk`` drives only the ring
-node's 248 flip-flops and its reset synchronizer in the south-west. Latency
-and skew come from the clock tree run.
+node's 248 flip-flops (249 in release 1.2) and its reset synchronizer in the
+south-west. Latency and skew come from the clock tree run.
 
 Hold is repaired after the tree and again after global routing to 15 ps at
 the fast corner. That is the sign-off target of 6 ps, which the integration
@@ -852,3 +891,72 @@ replace the word on a write.
 The macros have typical timing only (218 ps clock to output, 50 ps setup) and
 take a 10% derate. Timing and power figures that rest on them are
 estimates.
+
+Release 1.2 as a functional ECO
+===============================
+
+Release 1.2 is built as a functional ECO on the routed database of release
+1.1, not as a new layout. The RTL (``rtl/``), the testbench (``tb/``), the
+cases and the flow scripts of release 1.1 stay unchanged, so make rebuilds
+release 1.1's routed database as it was signed off. The RTL change is
+``eco/rtl.patch`` and the testbench change is ``eco/tb.patch``. Make copies
+``rtl/`` and ``tb/`` into ``build/eco`` and applies the patches to the copy
+(``scripts/eco_copy.sh``), and a patch that does not apply cleanly stops the
+build. ``eco/design.json`` names the patched sources and the bench runs. The
+patched copy is synthesized, and its netlist gives the names and clock nets of
+the new registers and is the reference for equivalence.
+
+The ECO is a script on release 1.1's routed database. It is an explicit list
+of named changes that finds its objects by query. It adds cells and removes
+none:
+
+- one XOR at the D pin of each of the 128 tile-buffer write data registers,
+  found by the register's name,
+- the new flip-flops of the table below, under the names that synthesis of the
+  patched copy gives them,
+- the read-back of bit 2 of ``control`` as a gate added at the D pin of the
+  ring node's read data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Instance
+     - Clock
+     - Reset
+     - Scan chain
+   * - ``ring_tone``
+     - ``u_ring``
+     - ``ring_clk``
+     - none, kept through a ring reset
+     - chain 7
+   * - ``cfg_tone``
+     - ``u_cfg_cdc``
+     - ``clk`` under the configuration clock gate
+     - 0 on a core reset
+     - the nearest of chains 0 to 6
+   * - ``tone_copy[0]`` to ``tone_copy[7]``
+     - ``u_tile_wr``
+     - ungated ``clk``
+     - none
+     - the nearest of chains 0 to 6
+
+Each new flip-flop is a scan flip-flop. It takes the clock net of its
+counterpart in the synthesized patched netlist and joins the scan chain that
+passes nearest in its clock domain, so the chain lengths differ from release
+1.1's. ``cfg_tone`` is placed with the other active configuration registers.
+New cells go into free sites, where filler cells make way, and no placed
+standard cell or macro moves. The changed nets are routed incrementally, and
+the database is then extracted, timed at both corners and passed through the
+post-route hold repair stage.
+
+Release 1.2 has its own sign-off configuration (``signoff/rast_tone.toml``).
+It includes the same locked limits as release 1.1, reads the design file of
+the patched copy, and has its own targets and a ``[frozen]`` table whose start
+is release 1.1's routed database. The equivalence and RTL comparison of the
+sign-off command hold the ECO'd netlist to the synthesized patched RTL, and
+its frozen comparison holds placement, pins, pin order and outline to the
+start. The
+crossing entries name the new bits. The ECO writes its own scan chain list and
+clone record from its final database, and the own checks ``scan_shift`` and
+``clones`` of release 1.2 read those rather than release 1.1's.

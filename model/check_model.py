@@ -74,6 +74,7 @@ def check_gray(checker):
     sums = np.array([0, 1, 2, 1013, 1014, 1017, 1018, 1019, 1020, 1021, 1022, 1023])
     expected = [0, 0, 1, 253, 254, 254, 255, 255, 255, 255, 255, 255]
     checker.check("gray rounding and clamp", list(rast_model.gray(sums)) == expected)
+    checker.check("gray at tone 1", list(rast_model.gray(sums, 1)) == [255 - value for value in expected])
 
 
 def case_results(name, formats, table):
@@ -110,6 +111,18 @@ def check_cases(checker, formats, table):
         status = [int(line, 16) for line in open(os.path.join(folder, "status.hex")) if line.strip()]
         checker.check("case %s matches its expected files" % name,
                       words == expected and status == [result.status for result in results])
+
+    # a tone case holds its source case's words, inverted in every tile at tone 1
+    for name in sorted(os.listdir(CASES_PATH)):
+        source = os.path.join(CASES_PATH, name[len("tone_"):], "tiles.hex")
+        if not name.startswith("tone_") or not os.path.isfile(source):
+            continue
+        results = case_results(name, formats, table)
+        words = [int(line, 16) for line in open(os.path.join(CASES_PATH, name, "tiles.hex")) if line.strip()]
+        plain = [int(line, 16) for line in open(source) if line.strip()]
+        inverted = all(result.tone == 1 for result in results) and len(words) == len(plain)
+        inverted = inverted and all(word == plain_word ^ ((1 << 128) - 1) for word, plain_word in zip(words, plain))
+        checker.check("case %s is case %s inverted" % (name, name[len("tone_"):]), inverted)
 
 
 def main():

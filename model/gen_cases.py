@@ -61,11 +61,11 @@ class Case:
         assert len(edges) <= rast_model.EDGE_DEPTH and len(records) <= rast_model.FEATURE_DEPTH
         self.add_set(edges, records, order)
 
-    def write_config(self, tile, corrections, radius, enable=1):
+    def write_config(self, tile, corrections, radius, enable=1, tone=0):
         for lane, (dx, dy) in enumerate(corrections):
             self.config.append((tile, lane, (dx & 7) | ((dy & 7) << 3)))
         self.config.append((tile, rast_model.REG_RADIUS, radius))
-        self.config.append((tile, rast_model.REG_CONTROL, enable))
+        self.config.append((tile, rast_model.REG_CONTROL, enable | (tone << 2)))
 
     def render(self, table):
         return rast_model.run_case(self.words, self.config, self.formats, table)
@@ -87,6 +87,8 @@ class Case:
         lines.append("rendered features per tile %s" % " ".join(str(result.valid_features) for result in results))
         lines.append("empty groups per tile %s" % " ".join(str(result.empty_groups) for result in results))
         lines.append("radius per tile %s" % " ".join(str(config.radius) for config in configs))
+        if any(config.tone for config in configs):
+            lines.append("tone per tile %s" % " ".join(str(config.tone) for config in configs))
         lines += self.notes
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -377,8 +379,65 @@ def case_edges(formats, table):
     return case
 
 
+# tone
+
+def at_tone(case):
+    """The same bin sets with tone 1 in every tile, committed with the first configuration."""
+    source = case.name
+    case.name = "tone_" + source
+    tone = rast_model.CONTROL_TONE
+    if any(address == rast_model.REG_CONTROL for _, address, _ in case.config):
+        case.config = [(tile, address, data | tone if address == rast_model.REG_CONTROL else data)
+                       for tile, address, data in case.config]
+    else:
+        case.config.insert(0, (0, rast_model.REG_CONTROL, rast_model.CONTROL_ENABLE | tone))
+    case.notes.append("written by model/gen_cases.py from the bin sets of case %s, every tile at tone 1" % source)
+    return case
+
+
+def case_tone_workload(formats, table):
+    return at_tone(case_workload(formats, table))
+
+
+def case_tone_config(formats, table):
+    return at_tone(case_config(formats, table))
+
+
+def case_tone_gray_clamp(formats, table):
+    return at_tone(case_gray_clamp(formats, table))
+
+
+def case_tone_edges(formats, table):
+    return at_tone(case_edges(formats, table))
+
+
+def case_tone_switch(formats, table):
+    """Three sets for the tone changes, tiles 0 and 1 at tone 0 and tile 2 at tone 1."""
+    case = Case("tone_switch", formats)
+    rng = np.random.default_rng(909)
+    for tile in range(3):
+        # a blurred corner across group 0, and two overlapping blocks whose sum saturates
+        features = [convex_feature(rectangle_points(-31.0 + tile, -30.0, 4.0, 5.0, 0.3 * tile), 1.5),
+                    convex_feature(rectangle_points(6.0 - 4.0 * tile, 8.0, 12.0, 9.0, 0.0), 1.0),
+                    convex_feature(rectangle_points(9.0 - 4.0 * tile, 11.0, 12.0, 9.0, 0.2), 1.2)]
+        features += random_set(rng, rng.uniform(1.0, 3.0), 10, spread=24.0)
+        case.add_features(features)
+    case.config.append((2, rast_model.REG_CONTROL, rast_model.CONTROL_ENABLE | rast_model.CONTROL_TONE))
+    results = case.render(table)
+    for tile, result in enumerate(results):
+        corner = result.gray.reshape(64, 64)[0:4, 0:4]
+        if not np.any((corner > 0) & (corner < 255)) or result.empty_groups == 0 or \
+                int((result.unsaturated > rast_model.COV_MAX).sum()) == 0 or result.issued_edges < 2000:
+            raise RuntimeError("tone_switch tile %d lacks a blurred group 0, an empty group, a saturated sum "
+                               "or 2000 issued edges" % tile)
+    case.notes.append("every tile has a blurred edge across group 0, empty groups and saturated sums")
+    case.notes.append("written by model/gen_cases.py, tile 2 after a commit of tone 1")
+    return case
+
+
 CASES = [case_basic, case_workload, case_gray_clamp, case_overflow, case_format, case_format_last,
-         case_config, case_edges]
+         case_config, case_edges, case_tone_workload, case_tone_config, case_tone_gray_clamp, case_tone_edges,
+         case_tone_switch]
 
 
 def main():

@@ -26,6 +26,8 @@ TABLE_METHOD = "fit"
 # ring register map
 REG_RADIUS = 0x10
 REG_CONTROL = 0x11
+CONTROL_ENABLE = 1
+CONTROL_TONE = 4
 
 
 class Formats:
@@ -175,8 +177,11 @@ def coverage(distance, formats, table):
     return result.astype(np.int64)
 
 
-def gray(total):
-    return np.minimum(GRAY_MAX, (np.asarray(total, dtype=np.int64) + 2) >> 2)
+def gray(total, tone=0):
+    value = np.minimum(GRAY_MAX, (np.asarray(total, dtype=np.int64) + 2) >> 2)
+    if tone:
+        value = GRAY_MAX - value
+    return value
 
 
 def signed(value, width):
@@ -292,12 +297,14 @@ class Config:
         self.corrections = [(0, 0)] * LANES
         self.radius = RADIUS_DEFAULT
         self.enable = 1
+        self.tone = 0
 
     def copy(self):
         other = Config()
         other.corrections = list(self.corrections)
         other.radius = self.radius
         other.enable = self.enable
+        other.tone = self.tone
         return other
 
     def write(self, address, data):
@@ -306,7 +313,8 @@ class Config:
         elif address == REG_RADIUS:
             self.radius = data & 0x1FF
         elif address == REG_CONTROL:
-            self.enable = data & 1
+            self.enable = data & CONTROL_ENABLE
+            self.tone = int(bool(data & CONTROL_TONE))
         else:
             raise ValueError("register 0x%02x is not a shadow register" % address)
 
@@ -367,6 +375,7 @@ class TileResult:
         self.gray = None
         self.sums = None
         self.unsaturated = None
+        self.tone = 0
         self.status = 0
         self.group_features = np.zeros(GROUPS, dtype=np.int64)
         self.group_edges = np.zeros(GROUPS, dtype=np.int64)
@@ -438,7 +447,8 @@ def render_set(bin_set, config, formats, table):
     result.empty_groups = int(GROUPS - touched.sum())
     result.sums = total
     result.unsaturated = unsaturated
-    result.gray = gray(total)
+    result.tone = config.tone
+    result.gray = gray(total, config.tone)
     return result
 
 
@@ -488,9 +498,9 @@ def main():
     config_writes = read_config_hex(os.path.join(args.case, "config.hex"))
     results = run_case(fill_words, config_writes, formats, table)
     for index, result in enumerate(results):
-        print("tile %d: features %d valid %d issued edges %d empty groups %d status %02x"
+        print("tile %d: features %d valid %d issued edges %d empty groups %d tone %d status %02x"
               % (index, result.features, result.valid_features, result.issued_edges,
-                 result.empty_groups, result.status))
+                 result.empty_groups, result.tone, result.status))
     if args.tiles:
         write_tiles_hex(args.tiles, results)
     if args.status:

@@ -34,7 +34,7 @@ step() {
 }
 
 # function: the bench on the RTL, coverage and mutants, the model, the four-state check
-# and the latency record
+# and the latency record, then release 1.2's bench, coverage, mutants and four-state check
 function_steps() {
   step function signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants -j "$function_cores" \
     --out build/signoff/ci-function
@@ -42,6 +42,15 @@ function_steps() {
   step xcheck scripts/xcheck.sh
   step latency latency_check
   step pins scripts/test_check_pins.sh handoff/rast.lef
+  tone_steps
+}
+
+# release 1.2: the same function checks on the patched copy
+tone_steps() {
+  step eco_copy make eco-copy
+  step tone_function signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants \
+    -j "$function_cores" --out build/signoff/ci-tone-function
+  step tone_xcheck env XCHECK_RTL=build/eco/rtl scripts/xcheck.sh
 }
 
 latency_check() {

@@ -8,10 +8,11 @@ work=${XCHECK_DIR:-$(mktemp -d)}
 mkdir -p "$work"
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# compile, package first
-rtl=$(ls rtl/*.sv | grep -v '^rtl/rast_pkg.sv$')
+# compile, package first; XCHECK_RTL names another copy of the RTL (the release 1.2 copy)
+source=${XCHECK_RTL:-rtl}
+rtl=$(ls "$source"/*.sv | grep -v "/rast_pkg.sv$")
 if ! iverilog -g2012 -gsupported-assertions -s rast_xcheck_tb -o "$work/xcheck.vvp" \
-    rtl/rast_pkg.sv $rtl rtl/models/*.sv "$cells" tb/rast_xcheck_tb.sv > "$work/compile.log" 2>&1; then
+    "$source/rast_pkg.sv" $rtl "$source"/models/*.sv "$cells" tb/rast_xcheck_tb.sv > "$work/compile.log" 2>&1; then
   cat "$work/compile.log"
   exit 1
 fi
