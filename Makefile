@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 RTL = $(wildcard rtl/*.sv)
 SDC = flow/rast_flow.sdc constraints/rast_func.sdc
 
-.PHONY: synth floorplan place cts grt droute route final signoff clean
+.PHONY: synth floorplan place cts grt droute route final signoff signoff-tone clean
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.odb
@@ -114,8 +114,14 @@ handoff/rast_pin_order.csv: $(RESULTS)/2_floorplan.odb
 SIGNOFF_OUT ?= build/signoff/rast
 SIGNOFF_CORES ?= 6
 
+# Both releases are judged, release 1.1 on its database and release 1.2 on the ECO's, and
+# the target fails if either does.
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/rast_slow.lib $(VIEWS)/rast_fast.lib $(VIEWS)/rast.lef
-	FLOW_HOME=$(FLOW_HOME) flow/signoff.sh $(WORK_HOME) $(SIGNOFF_OUT) $(SIGNOFF_CORES)
+	FLOW_HOME=$(FLOW_HOME) flow/signoff.sh $(WORK_HOME) $(SIGNOFF_OUT) $(SIGNOFF_CORES); \
+	base=$$?; \
+	$(MAKE) --no-print-directory signoff-tone; \
+	tone=$$?; \
+	test $$base -eq 0 -a $$tone -eq 0
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -137,6 +143,77 @@ RUN_NAME ?= route-5
 .PHONY: clone-record
 clone-record: $(RESULTS)/3_place.odb
 	scripts/clone_record.tcl $< $(RUN_NAME) handoff/clone_record.csv
+
+# release 1.2: tone reversal, a functional ECO on release 1.1's routed database
+# Release 1.1's RTL, testbench and stages stay as they are. The patched RTL is synthesized
+# only to name the new registers and their clocks and to be compared with the layout.
+ECO_COPY = build/eco
+TONE_HOME = build/tone
+TONE_RESULTS = $(TONE_HOME)/results/asap7/rast/base
+TONE_VIEWS = $(TONE_RESULTS)/views
+TONE_RTL = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,rtl/rast_pkg.sv $(filter-out rtl/rast_pkg.sv,$(sort $(RTL))))
+ORFS_TONE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(TONE_HOME) NUM_CORES=$(NUM_CORES)
+
+STAMP_eco_copy = $(RTL) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch scripts/eco_copy.sh
+STAMP_tone_synth = $(STAMP_synth)
+STAMP_tone_eco = flow/tone_eco.tcl $(SDC)
+STAMP_tone_post = $(STAMP_eco)
+STAMP_tone_final = $(STAMP_final)
+
+.PHONY: eco-copy tone tone-views
+eco-copy: $(ECO_COPY)/copied
+tone: $(TONE_RESULTS)/6_final.gds
+tone-views: handoff/release-1.2/rast.lef handoff/release-1.2/rast_slow.lib handoff/release-1.2/rast_fast.lib
+
+$(ECO_COPY)/copied: $(STAMPS)/eco_copy.sha
+	scripts/eco_copy.sh $(ECO_COPY)
+	touch $@
+
+$(TONE_RESULTS)/1_2_yosys.v: $(ECO_COPY)/copied $(STAMPS)/tone_synth.sha
+	$(ORFS_TONE) clean_synth
+	$(ORFS_TONE) VERILOG_FILES='$(TONE_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+
+$(TONE_RESULTS)/5_3_fillcell.odb: $(RESULTS)/6_final.gds $(TONE_RESULTS)/1_2_yosys.v $(STAMPS)/tone_eco.sha
+	cp $(RESULTS)/5_1_grt.sdc $(TONE_RESULTS)/5_1_grt.sdc
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' TONE_START=$(RESULTS)/6_final.odb \
+		TONE_START_CHAINS=$(RESULTS)/rast_scan_chains.txt TONE_SYNTH_NETLIST=$(TONE_RESULTS)/1_2_yosys.v \
+		RUN_SCRIPT=flow/tone_eco.tcl RUN_LOG_NAME_STEM=5_5_tone_eco run
+
+# the post-route hold repair of release 1.1, run as it is on the ECO's database
+$(TONE_RESULTS)/5_route.odb: $(TONE_RESULTS)/5_3_fillcell.odb $(STAMPS)/tone_post.sha
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' do-5_route.sdc
+
+# the finish of release 1.1, the new paths at both corners and the ECO's clone record
+$(TONE_RESULTS)/6_final.gds: $(TONE_RESULTS)/5_route.odb $(STAMPS)/tone_final.sha flow/tone_paths.tcl \
+		eco/clone_groups.csv
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' clean_finish
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/tone_paths.tcl RUN_LOG_NAME_STEM=6_tone_paths run
+	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb release-1.2 $(TONE_RESULTS)/clone_record.csv \
+		eco/clone_groups.csv
+
+$(TONE_VIEWS)/rast_%.lib: $(TONE_RESULTS)/6_final.gds flow/views.tcl
+	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' VIEW_CORNER=$* RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_$* run
+
+$(TONE_VIEWS)/rast.lef: $(TONE_VIEWS)/rast_slow.lib
+
+handoff/release-1.2/%: $(TONE_VIEWS)/%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# hand-off clone record of release 1.2, from the ECO's final database
+.PHONY: tone-clone-record
+tone-clone-record: $(TONE_RESULTS)/6_final.gds
+	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb $(RUN_NAME) handoff/release-1.2/clone_record.csv \
+		eco/clone_groups.csv
+
+TONE_SIGNOFF_OUT ?= build/signoff/rast_tone
+
+# release 1.1 on the start, then release 1.2 on the ECO'd database
+signoff-tone: $(TONE_RESULTS)/6_final.gds $(TONE_VIEWS)/rast_slow.lib $(TONE_VIEWS)/rast_fast.lib $(TONE_VIEWS)/rast.lef
+	FLOW_HOME=$(FLOW_HOME) SIGNOFF_CONFIG=signoff/rast_tone.toml flow/signoff.sh $(TONE_HOME) $(TONE_SIGNOFF_OUT) $(SIGNOFF_CORES)
 
 # checks
 .PHONY: ci sim placed-netlist

@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: flow/signoff.sh [WORK_HOME [OUT [CORES]]]; SIGNOFF_ARGS adds options (--record)
+# usage: flow/signoff.sh [WORK_HOME [OUT [CORES]]]; SIGNOFF_ARGS adds options (--record) and
+# SIGNOFF_CONFIG names the configuration (signoff/rast_tone.toml for release 1.2)
 # Runs signoff whole on the flow's results, then the project's own checks, and ends with
 # one line that joins signoff's verdict with theirs. A failing own check is open when signoff/pending holds its key.
 set -u
@@ -10,11 +11,12 @@ out=${2:-build/signoff/rast}
 cores=${3:-6}
 results=$work/results/asap7/rast/base
 pending=signoff/pending
+config=${SIGNOFF_CONFIG:-signoff/rast.toml}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # signoff first, since it empties its folder
 mkdir -p "$(dirname "$out")"
-signoff run signoff/rast.toml -D flow="$work" --out "$out" -j "$cores" ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
+signoff run "$config" -D flow="$work" --out "$out" -j "$cores" ${SIGNOFF_ARGS:-} 2>&1 | tee "$out.log"
 whole=$(grep '^SIGNOFF ' "$out.log" | tail -n 1)
 own=$out/own
 mkdir -p "$own"
@@ -44,17 +46,32 @@ check() {
   printf '%-12s %-5s %s\n' "$key" "$result" "$(grep -E 'PASS|FAIL' "$own/$key.log" | tail -n 1)"
 }
 
+# Release 1.2 has no placement of its own: the floorplan check reads release 1.1's, and the
+# clone check the ECO's final database with the tone copies among the groups.
+placed=$results/3_place.odb
+clone_design=$placed
+clone_groups=
+if [ "$config" = signoff/rast_tone.toml ]; then
+  export XCHECK_RTL=build/eco/rtl
+  placed=build/flow/results/asap7/rast/base/3_place.odb
+  clone_design=$results/6_final.odb
+  clone_groups=eco/clone_groups.csv
+fi
+
 # own checks
 check xcheck scripts/xcheck.sh
 check vt_share python3 scripts/check_vt.py "$results/6_final.v"
 check fanout scripts/check_fanout.tcl "$results/6_final.odb"
 # The floorplan check holds the starting utilization, which the tree and the hold buffers
 # raise by about four points, so it reads the placed database.
-check floorplan scripts/check_floorplan.tcl "$results/3_place.odb" -config flow/config.mk
+check floorplan scripts/check_floorplan.tcl "$placed" -config flow/config.mk
 check scan_shift scripts/scan_shift.sh "$results/6_final.v"
 check pins python3 scripts/check_pins.py "$results/views/rast.lef"
-check clones scripts/test_clone_record.sh "$results/3_place.odb" signoff
+check clones scripts/test_clone_record.sh "$clone_design" signoff $clone_groups
 check hold_cells scripts/check_hold_cells.tcl "$results/6_final.odb"
+if [ "$config" = signoff/rast_tone.toml ]; then
+  check liberty env WORK_HOME="$work" scripts/liberty_compare.tcl "$own/liberty_compare.csv"
+fi
 
 # verdict
 for key in $stale; do

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# usage: scripts/test_clone_record.sh [DESIGN.odb [RUN_NAME]]; the placed design must pass and every bad input must fail
+# usage: scripts/test_clone_record.sh [DESIGN.odb [RUN_NAME [GROUPS.csv]]]; the placed design must pass and every
+# bad input must fail. GROUPS.csv replaces the six groups of release 1.1.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 design=${1:-build/flow/results/asap7/rast/base/3_place.odb}
 run=${2:-test}
+group_file=${3:-}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
@@ -39,10 +41,14 @@ if [ ! -r "$design" ]; then
 fi
 
 # the placed design
-expect placed 0 "6 groups within 24 sinks a copy" -- "$design" "$run" "$work/placed.csv"
+groups=6
+if [ -n "$group_file" ]; then
+  groups=$(($(grep -c . "$group_file") - 1))
+fi
+expect placed 0 "$groups groups within 24 sinks a copy" -- "$design" "$run" "$work/placed.csv" $group_file
 rows=$(grep -c ",$run," "$work/placed.csv" 2>/dev/null)
-if [ "${rows:-0}" -ne 6 ]; then
-  echo "test_clone_record: placed: ${rows:-0} rows for run $run in the record, expected 6 FAIL"
+if [ "${rows:-0}" -ne "$groups" ]; then
+  echo "test_clone_record: placed: ${rows:-0} rows for run $run in the record, expected $groups FAIL"
   failed=$((failed + 1))
 fi
 

@@ -1,0 +1,598 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TONE_START)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc find_inst { name } {
+  set inst [$::block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 900 "tone ECO: no instance $name in the start database"
+  }
+  return $inst
+}
+
+proc find_iterm { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 901 "tone ECO: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc pin_net { inst pin } {
+  set net [[find_iterm $inst $pin] getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 902 "tone ECO: pin $pin of [$inst getName] has no net"
+  }
+  return $net
+}
+
+# the one register whose name, without the synthesis suffix, is given
+proc find_register { name } {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isSequential] && [string first "$name\$" [$inst getName]] == 0 } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 903 "tone ECO: [llength $found] registers match $name"
+  }
+  return [lindex $found 0]
+}
+
+proc location { inst } {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+proc centroid { insts } {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+proc distance { a b } {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# added cells, each with the place it is put at before legalization
+set added {}
+proc add_cell { name master_name place } {
+  set master [$::db findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 904 "tone ECO: no master $master_name"
+  }
+  if { [$::block findInst $name] ne "NULL" } {
+    utl::error FLW 905 "tone ECO: an instance named $name is already placed"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lassign $place x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  return $inst
+}
+
+proc add_net { name } {
+  if { [$::block findNet $name] ne "NULL" } {
+    utl::error FLW 906 "tone ECO: a net named $name exists"
+  }
+  return [odb::dbNet_create $::block $name]
+}
+
+# nets whose pins change, to be routed again
+set changed [dict create]
+proc connect { inst pin net } {
+  set iterm [find_iterm $inst $pin]
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    dict set ::changed [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::changed [$net getName] 1
+}
+
+# new registers
+# Their names and clocks are those that synthesis of the patched RTL gives them; each is
+# checked against that netlist here.
+set synthesized [read [open $::env(TONE_SYNTH_NETLIST)]]
+
+# clock net of a register in the synthesized netlist, as a net name of the flat database
+proc synthesized_clock { name } {
+  set slash [string first / $name]
+  set scope [string range $name 0 [expr { $slash - 1 }]]
+  set local [string map {\\ ""} [string range $name [expr { $slash + 1 }] end]]
+  set start [string first "\$rast.$scope (" $::synthesized]
+  set end [string first "\nendmodule" $::synthesized $start]
+  if { $start < 0 || $end < 0 } {
+    utl::error FLW 907 "tone ECO: no module for $scope in the synthesized netlist"
+  }
+  set module [string range $::synthesized $start $end]
+  set at [string first "\\$local " $module]
+  if { $at < 0 } {
+    utl::error FLW 908 "tone ECO: synthesis of the patched RTL has no register $name"
+  }
+  if { ![regexp {\.CLK\(([^)]+)\)} [string range $module $at [expr { $at + 400 }]] -> clock] } {
+    utl::error FLW 909 "tone ECO: no clock pin on $name in the synthesized netlist"
+  }
+  set clock [string trim $clock]
+  set header [string range $module 0 [string first ";" $module]]
+  regexp {\(([^)]*)\)} $header -> ports
+  if { $clock ni [lmap port [split $ports ,] { string trim $port }] } {
+    return "$scope/$clock"
+  }
+
+  # a port: the net that the top connects to it
+  if { ![regexp -indices "\\\$rast\\.$scope +$scope \\(" $::synthesized instance] } {
+    utl::error FLW 921 "tone ECO: no instance $scope at the top"
+  }
+  set instance [lindex $instance 0]
+  set connections [string range $::synthesized $instance \
+    [string first ");" $::synthesized $instance]]
+  if { ![regexp "\\.$clock\\((\[^)\]+)\\)" $connections -> top_net] } {
+    utl::error FLW 910 "tone ECO: port $clock of $scope is not connected at the top"
+  }
+  return [string trim $top_net]
+}
+
+# A clock net's leaves are the nets of its tree that reach flip-flop clock pins through
+# buffers and inverters only. A clock gate starts a tree of its own and is no leaf: the
+# trunk nets that feed the gates are clocked about 90 ps earlier than the leaves (run
+# eco-7).
+proc clock_leaves { root_name } {
+  set root [$::block findNet $root_name]
+  if { $root eq "NULL" } {
+    utl::error FLW 911 "tone ECO: no clock net $root_name in the start database"
+  }
+  set leaves {}
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend registers $inst
+      } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if { [llength $registers] > 0 } {
+      lappend leaves [list $net $registers]
+    }
+  }
+  return $leaves
+}
+
+# the leaf with a register closest to the place
+proc nearest_leaf { root_name place } {
+  set best ""
+  set best_distance ""
+  foreach leaf [clock_leaves $root_name] {
+    lassign $leaf net registers
+    foreach register $registers {
+      set d [distance $place [location $register]]
+      if { $best eq "" || $d < $best_distance } {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 912 "tone ECO: the tree of $root_name reaches no register"
+  }
+  return $best
+}
+
+# scan chains of the start, by clock
+set chains {}
+set chain_of [dict create]
+set chain_file [open $::env(TONE_START_CHAINS)]
+while { [gets $chain_file line] >= 0 } {
+  set fields [split [string trim $line] " "]
+  lassign $fields word index clock length
+  set flops [lrange $fields 4 end]
+  if { $word ne "chain" || [llength $flops] != $length } {
+    utl::error FLW 913 "tone ECO: cannot read the chain list line '[string range $line 0 60]'"
+  }
+  lappend chains [list $index $clock $flops]
+  foreach flop $flops {
+    dict set chain_of $flop [list $index $clock]
+  }
+}
+close $chain_file
+
+# A new register joins the chain of its clock that passes nearest, just ahead of the
+# nearest register: it takes that register's scan input and scan enable and drives its
+# scan input.
+set joins {}
+proc join_chain { inst clock } {
+  set place [location $inst]
+  set best ""
+  set best_distance ""
+  dict for {flop where} $::chain_of {
+    if { [lindex $where 1] ne $clock } {
+      continue
+    }
+    set next [$::block findInst $flop]
+    if { $next eq "NULL" } {
+      utl::error FLW 914 "tone ECO: chain register $flop is not in the database"
+    }
+    set d [distance $place [location $next]]
+    if { $best eq "" || $d < $best_distance } {
+      set best $next
+      set best_distance $d
+    }
+  }
+  set scan_in [pin_net $best SI]
+  connect $inst SI $scan_in
+  connect $best SI [pin_net $inst QN]
+  connect $inst SE [scan_enable_net $place]
+  lappend ::joins [list [$inst getName] [$best getName]]
+}
+
+# the scan enable net of the nearest register whose net has room for one more sink
+proc scan_enable_net { place } {
+  set best ""
+  set best_distance ""
+  foreach inst [$::block getInsts] {
+    set pin [$inst findITerm SE]
+    if { ![[$inst getMaster] isSequential] || $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set net [$pin getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr sinks
+      }
+    }
+    set d [distance $place [location $inst]]
+    if { $sinks < 24 && ($best eq "" || $d < $best_distance) } {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 922 "tone ECO: no scan enable net with room for another sink"
+  }
+  return $best
+}
+
+proc add_register { name place } {
+  set clock [synthesized_clock $name]
+  set leaf [nearest_leaf $clock $place]
+  set inst [add_cell $name SDFHx1_ASAP7_75t_L $place]
+  connect $inst CLK $leaf
+  set output [add_net "$name.QN"]
+  connect $inst QN $output
+  utl::info FLW 920 "tone ECO: $name on clock $clock, leaf [$leaf getName]"
+  return $inst
+}
+
+set start_nets [llength [$block getNets]]
+set start_cells [llength [$block getInsts]]
+remove_fillers
+set fillers [expr { $start_cells - [llength [$block getInsts]] }]
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [location $inst]]
+}
+global_route -start_incremental
+
+# ring node: shadow bit, its write enable and its read-back
+set ring_enable [find_register {u_ring/ring_enable}]
+set shadow_place [location $ring_enable]
+set shadow [add_register {u_ring/ring_tone$_DFFE_PP_} $shadow_place]
+set shadow_n [pin_net $shadow QN]
+
+proc in_data_n { bit } {
+  return [pin_net [find_register "u_ring/in_data\\\[$bit\\\]"] QN]
+}
+set in_data_regs {}
+foreach bit {21 22 23 24 25 26 27 28 29 30 31 2} {
+  lappend in_data_regs [find_register "u_ring/in_data\\\[$bit\\\]"]
+}
+set decode_place [centroid $in_data_regs]
+
+# hop 0, request, address 0x11: bits 30:27, 25:23 and 21 low, 26 and 22 high
+set high_bits [add_net u_ring/tone_hop_zero]
+set cell [add_cell u_ring/tone_decode_high AND4x1_ASAP7_75t_L $decode_place]
+foreach pin {A B C D} bit {30 29 28 27} {
+  connect $cell $pin [in_data_n $bit]
+}
+connect $cell Y $high_bits
+set low_bits [add_net u_ring/tone_low_zero]
+set cell [add_cell u_ring/tone_decode_low AND4x1_ASAP7_75t_L $decode_place]
+foreach pin {A B C D} bit {25 24 23 21} {
+  connect $cell $pin [in_data_n $bit]
+}
+connect $cell Y $low_bits
+set ones [add_net u_ring/tone_address_ones]
+set cell [add_cell u_ring/tone_decode_ones NOR2x1_ASAP7_75t_L $decode_place]
+connect $cell A [in_data_n 26]
+connect $cell B [in_data_n 22]
+connect $cell Y $ones
+set select [add_net u_ring/tone_select]
+set cell [add_cell u_ring/tone_decode_select AND3x1_ASAP7_75t_L $decode_place]
+connect $cell A $high_bits
+connect $cell B $low_bits
+connect $cell C $ones
+connect $cell Y $select
+
+# write: valid, write bit set, no commit request and no acknowledge
+set write_valid [add_net u_ring/tone_write_valid]
+set cell [add_cell u_ring/tone_write_valid_gate NOR2x1_ASAP7_75t_L $shadow_place]
+connect $cell A [in_data_n 31]
+connect $cell B [pin_net [find_register {u_ring/in_valid}] QN]
+connect $cell Y $write_valid
+set idle [add_net u_ring/tone_idle]
+set cell [add_cell u_ring/tone_idle_gate AND2x2_ASAP7_75t_L $shadow_place]
+connect $cell A [pin_net [find_register {u_ring/ring_cfg_req}] QN]
+connect $cell B [pin_net [find_register {u_ring/u_ack_sync/data_out}] QN]
+connect $cell Y $idle
+set write [add_net u_ring/tone_write]
+set cell [add_cell u_ring/tone_write_gate AND3x1_ASAP7_75t_L $shadow_place]
+connect $cell A $select
+connect $cell B $write_valid
+connect $cell C $idle
+connect $cell Y $write
+set write_n [add_net u_ring/tone_write_n]
+set cell [add_cell u_ring/tone_write_n_gate INVx1_ASAP7_75t_L $shadow_place]
+connect $cell A $write
+connect $cell Y $write_n
+
+# shadow next state, in_data[2] on a write and the shadow bit otherwise
+set shadow_next [add_net u_ring/tone_shadow_next]
+set cell [add_cell u_ring/tone_shadow_next_gate OAI22x1_ASAP7_75t_L $shadow_place]
+connect $cell A1 $write_n
+connect $cell A2 [in_data_n 2]
+connect $cell B1 $write
+connect $cell B2 $shadow_n
+connect $cell Y $shadow_next
+connect $shadow D $shadow_next
+
+# read-back of bit 2 on a read of control at hop 0
+set read_data [find_register {u_ring/ring_out_data\[2\]}]
+set read_place [location $read_data]
+set shadow_bit [add_net u_ring/tone_shadow]
+set cell [add_cell u_ring/tone_shadow_gate INVx1_ASAP7_75t_L $read_place]
+connect $cell A $shadow_n
+connect $cell Y $shadow_bit
+set read_bit [add_net u_ring/tone_read]
+set cell [add_cell u_ring/tone_read_gate AND3x1_ASAP7_75t_L $read_place]
+connect $cell A $select
+connect $cell B [in_data_n 31]
+connect $cell C $shadow_bit
+connect $cell Y $read_bit
+set read_next [add_net u_ring/tone_read_next]
+set cell [add_cell u_ring/tone_read_next_gate OR2x2_ASAP7_75t_L $read_place]
+connect $cell A [pin_net $read_data D]
+connect $cell B $read_bit
+connect $cell Y $read_next
+connect $read_data D $read_next
+
+# configuration crossing: the active tone, loaded with the other active registers
+set active_place [location [find_register {u_cfg_cdc/cfg_enable}]]
+set active [add_register {u_cfg_cdc/cfg_tone$_SDFF_PP0_} $active_place]
+set active_next [add_net u_cfg_cdc/tone_active_next]
+set cell [add_cell u_cfg_cdc/tone_active_next_gate NOR2x1_ASAP7_75t_L $active_place]
+connect $cell A [$block findNet core_rst]
+connect $cell B $shadow_n
+connect $cell Y $active_next
+connect $active D $active_next
+
+# tile writer: eight copies on ungated clk, each inverting 16 bits of the word
+set words {}
+for { set bit 0 } { $bit < 128 } { incr bit } {
+  lappend words [find_register "u_tile_wr/tbuf_wr_data\\\[$bit\\\]"]
+}
+set tone [add_net u_tile_wr/tone_active]
+set cell [add_cell u_tile_wr/tone_active_gate INVx2_ASAP7_75t_L [centroid $words]]
+connect $cell A [pin_net $active QN]
+connect $cell Y $tone
+set copies {}
+for { set copy 0 } { $copy < 8 } { incr copy } {
+  set group [lrange $words [expr { 16 * $copy }] [expr { 16 * $copy + 15 }]]
+  set register [add_register "u_tile_wr/tone_copy\\\[$copy\\\]\$_DFF_P_" [centroid $group]]
+  connect $register D $tone
+  lappend copies $register
+
+  # a buffer drives the 16 XORs, which lie along the tile buffer's write data pins
+  set copy_n [add_net "u_tile_wr/tone_copy_n_$copy"]
+  set cell [add_cell "u_tile_wr/tone_copy_buffer_$copy" BUFx4_ASAP7_75t_L [centroid $group]]
+  connect $cell A [pin_net $register QN]
+  connect $cell Y $copy_n
+  foreach word $group {
+    set bit [lsearch -exact $words $word]
+    set data [add_net "u_tile_wr/tone_data_$bit"]
+    set cell [add_cell "u_tile_wr/tone_invert_$bit" XNOR2x1_ASAP7_75t_L [location $word]]
+    connect $cell A [pin_net $word D]
+    connect $cell B $copy_n
+    connect $cell Y $data
+    connect $word D $data
+  }
+}
+
+# scan: each new register joins the chain of its clock nearest to it
+join_chain $shadow ring_clk
+join_chain $active clk
+foreach register $copies {
+  join_chain $register clk
+}
+
+# placement: the new cells go to free sites near their places, every other cell is locked
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set new_masters [lsort -unique [lmap inst $added { [$inst getMaster] getName }]]
+set_placement_padding -masters $new_masters -left 1 -right 1
+detailed_placement
+set_placement_padding -masters $new_masters -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+set removed 0
+dict for {name state} $original {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    incr removed
+  } elseif { [location $inst] ne [lindex $state 1] || [[$inst getMaster] getName] ne [lindex $state 0] } {
+    incr moved
+  }
+}
+if { $moved != 0 || $removed != 0 } {
+  utl::error FLW 915 "tone ECO: $moved start cells moved or resized and $removed removed"
+}
+
+# new paths, placed, with the start's routing and placement estimates for the new nets
+set ::clock_tree_built 1
+source $::env(RAST_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/tone_eco_placed.rpt
+foreach corner {slow fast} side {max min} {
+  report_checks -through [get_cells [lmap inst $added { $inst getName }]] -path_delay $side \
+    -scene $corner -group_path_count 5 -format end >> $report
+}
+report_checks -through [get_cells [lmap inst $added { $inst getName }]] -path_delay max \
+  -scene slow -fields {fanout cap slew} >> $report
+
+# route the changed nets again
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+# as in the post-route stage, the tree's spacing rule is taken off the routed clock nets
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/tone_eco_congestion.rpt
+
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append arguments " -verbose 1 -drc_report_iter_step 5"
+set arguments [concat [list -output_drc $::env(REPORTS_DIR)/tone_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/tone_eco_maze.log] $arguments]
+detailed_route {*}$arguments
+set violations [drt::detailed_route_num_drvs]
+if { $violations != 0 } {
+  utl::error FLW 916 "tone ECO: detailed routing ends with $violations violations (tone_eco_drc.rpt)"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 917 "tone ECO: nets are left unrouted"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/tone_eco_antennas.log]
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# scan chains, traced from the scan inputs through buffers to each register's scan input
+proc scan_next { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && [[$iterm getMTerm] getName] eq "SI" } {
+      lappend found $inst
+    } elseif { [regexp {^(BUF|HB|INV)} [$master getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend found {*}[scan_next [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set chain_list [open $::env(RESULTS_DIR)/rast_scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock flops
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if { $port eq "NULL" } {
+    utl::error FLW 918 "tone ECO: no port scan_in\[$index\]"
+  }
+  set traced {}
+  set next [scan_next [$port getNet]]
+  while { [llength $next] == 1 } {
+    set flop [lindex $next 0]
+    lappend traced [$flop getName]
+    set next [scan_next [[$flop findITerm QN] getNet]]
+  }
+  if { [llength $next] > 1 || [llength $traced] < [llength $flops] } {
+    utl::error FLW 919 "tone ECO: chain $index does not trace from scan_in\[$index\]"
+  }
+  puts $chain_list "chain $index $clock [llength $traced] [join $traced " "]"
+}
+close $chain_list
+
+# report
+set kinds [dict create]
+foreach inst $added {
+  dict incr kinds [[$inst getMaster] getName]
+}
+set rerouted [dict size $changed]
+set report [open $::env(REPORTS_DIR)/tone_eco.rpt w]
+puts $report "tone ECO on [file tail $::env(TONE_START)]"
+puts $report ""
+puts $report [format "%-34s %s" "cells added" [llength $added]]
+dict for {master count} $kinds {
+  puts $report [format "  %-32s %d" $master $count]
+}
+puts $report [format "%-34s %d" "start cells moved or resized" $moved]
+puts $report [format "%-34s %d" "start cells removed" $removed]
+puts $report [format "%-34s %d, placed again after routing" "filler cells removed" $fillers]
+puts $report [format "%-34s %d of %d (%.2f%%)" "nets rerouted" $rerouted $start_nets \
+  [expr { 100.0 * $rerouted / $start_nets }]]
+puts $report [format "%-34s %d" "router violations after" $violations]
+puts $report [format "%-34s %d" "antenna violations after" $antennas]
+puts $report ""
+foreach join $joins {
+  puts $report "scan: [lindex $join 0] ahead of [lindex $join 1]"
+}
+close $report
