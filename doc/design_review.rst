@@ -13,16 +13,9 @@ argument.
 
 Release 1.2, the tone reversal built as a functional ECO on release 1.1's
 routed database, was reviewed in the same way against the requirements and the
-signed-off design of release 1.1. Its function held in the common cases.
-Findings 17 to 20 concern how the ECO is built and signed off. In their rows,
-a check of signoff or an own check is that of the release 1.2 sign-off
-configuration (``signoff/rast_tone.toml``). The review left four questions to
-the runs: the setup slack of the path from the lane sums to the word register
-with the added XOR at the slow corner, the hold from the tone copies to the
-gated word registers, whether the incremental router completes with the new
-cells and the clock leaves they join, and the sink counts of the scan enable
-and clock leaf nets that the new flip-flops join. The release 1.2 sign-off run
-covers them with signoff's slack, routing and electrical checks.
+plan. Findings 17 to 20 concern how the ECO is built and signed off. In their
+rows, a check of signoff or an own check is that of the release 1.2 sign-off
+configuration (``signoff/rast_tone.toml``) in run route-11.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +152,11 @@ covers them with signoff's slack, routing and electrical checks.
        configuration clock gate, placed with the other active configuration
        registers, its copies run on ungated ``clk``, and the qualified
        crossing entry names ``ring_tone`` and ``cfg_tone``.
-     - ``equiv`` (register clocks) and ``crossings``, and bench runs on the
-       RTL and in ``gatesim`` of a tone write without a commit during a tile,
-       a commit between tiles (every group of the next tile inverted, group 0
-       included) and a core reset (the next tile at tone 0), in the release
-       1.2 sign-off run
+     - ``equiv`` (register clocks) and ``crossings``, and the bench runs
+       ``tone_write`` (a tone write without a commit during a tile),
+       ``tone_commit`` (a commit between tiles, every group of the next tile
+       inverted, group 0 included) and ``tone_reset`` (a core reset, the next
+       tile at tone 0), on the RTL and in ``gatesim``, in route-11
    * - 18
      - A diff of release 1.1's synthesized netlist against the patched one
        lists hundreds of renumbered combinational cells whose old versions
@@ -177,7 +170,7 @@ covers them with signoff's slack, routing and electrical checks.
        a gate added at the ring's read data register). Equivalence with the
        synthesized patched RTL proves it.
      - the ECO stage's report of cells added, removed and moved, and
-       ``frozen``, ``equiv`` and ``rtl``, in the release 1.2 sign-off run
+       ``frozen``, ``equiv`` and ``rtl``, in route-11
    * - 19
      - With ``rtl/`` and ``tb/`` at release 1.2, the locked testbench fails
        CI's lock step, and ``make signoff`` lays out release 1.2 from scratch
@@ -189,7 +182,7 @@ covers them with signoff's slack, routing and electrical checks.
        applies to a copy, and release 1.2 has its own sign-off configuration
        with the same limits, a ``[frozen]`` start and its own targets.
      - CI's ``lock`` check on the landing, and the rebuilt start matching
-       route-10's figures in the release 1.2 sign-off run
+       route-10's figures in route-11
    * - 20
      - The own check ``scan_shift`` compares the flushed chain lengths with
        the chain list of release 1.1's clock tree stage, so a chain that
@@ -200,4 +193,4 @@ covers them with signoff's slack, routing and electrical checks.
      - The ECO writes its own scan chain list and clone record from its final
        database, and the own checks of release 1.2 read those.
      - ``scan_shift`` and ``clones`` of release 1.2 on the ECO's records, in
-       the release 1.2 sign-off run
+       route-11

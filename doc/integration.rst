@@ -267,3 +267,61 @@ and a few examples, rise, in ps:
 
 The clock pin capacitance agrees (17.22 fF slow, 17.68 fF fast). All 4,396
 compared arcs are in the report ``rast_liberty_compare.csv`` of that run.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ``tone`` bit of ``control`` (interface manual, section
+Tone) by a functional ECO on release 1.1's layout, and changes nothing at the
+pins. The LEF abstract, the pin order and the outline are release 1.1's
+(``handoff/rast.lef``, ``handoff/rast_pin_order.csv``), and signoff holds the
+abstract rebuilt from the ECO'd layout equal to them. The chip's floorplan,
+power grid and routing around the block need no change.
+
+The timing models are new (``handoff/release-1.2/rast_slow.lib`` and
+``rast_fast.lib``, from route-11). Against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, slow
+     - Release 1.2, slow
+     - Release 1.1, fast
+     - Release 1.2, fast
+   * - area (um²)
+     - 14,112.8
+     - 14,142.6
+     - 14,112.8
+     - 14,142.6
+   * - ``clk`` pin capacitance (fF)
+     - 17.22
+     - 19.21
+     - 17.68
+     - 19.67
+   * - minimum clock tree path, rise (ps)
+     - 267.0
+     - 273.8
+     - 167.3
+     - 172.6
+   * - maximum clock tree path, rise (ps)
+     - 336.4
+     - 342.6
+     - 208.6
+     - 213.6
+
+The port arcs move by up to 9.1 ps at the slow corner (clock to
+``ring_out_data[0]``, 9.1 ps earlier) and
+5.6 ps at the fast corner. The ``clk`` pin's
+capacitance rose because the ``ring_clk`` leaf that the ECO routed again for
+the shadow bit runs beside the ``clk`` root net (2.56 fF of coupling), not
+because the ``clk`` net's own wire changed. ``scripts/liberty_compare.tcl``
+holds all 4,398 compared arcs of the new models to STA on route-11's ECO'd
+database, 0.005 to 0.015 ps on the safe side, and the clock port skew over the
+port registers is 25.0 ps at SS (release 1.1: 23.9).
+
+The scan chains gain the ten new flip-flops: chains 0 to 6 hold 1,268,
+1,268, 1,268, 1,270, 1,268, 1,273 and 1,272, and chain 7 holds 249. The clone
+record of release 1.2 (``handoff/release-1.2/clone_record.csv``) adds the
+eight tone copies. The edge-bin read to tile-buffer write latency stays 11
+cycles, so ``handoff/latency_record.csv`` holds for both releases.

@@ -34,6 +34,128 @@ since a tag does not travel with a branch that is handed over.
        delay cells, routed with the clock tree's spacing rule taken off the
        routed clock nets: hold +9.4 ps against the target of +6 ps, 2,577 hold
        cells, 9,296.2 um², 75.94 mW
+   * - 1.2
+     - the commit that adds this row
+     - route-11, a clean checkout of 2b65781
+     - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
+     - the ``tone`` bit, as a functional ECO on release 1.1's routed
+       database: 160 cells by name and 18 of hold repair, none moved or removed, 402 nets
+       routed again; hold +11.0 ps, 2,593 hold cells, 9,326.0 um², 75.96 mW
+
+Release 1.2: design and sign-off
+--------------------------------
+
+Release 1.2 adds the ``tone`` bit of ``control`` (interface manual, section
+Tone) as a functional ECO on release 1.1's routed database, which make
+rebuilds unchanged from release 1.1's committed RTL and scripts. The RTL and
+testbench change is a patch in ``eco/``, and the layout change is the ECO
+stage ``flow/tone_eco.tcl`` followed by release 1.1's post-route stage and
+finish (specification, section Release 1.2 as a functional ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL
+     - release 1.1's (commit 8f9b79b) with ``eco/rtl.patch``
+   * - flow, constraints and hand-off files
+     - commit 2b65781
+   * - sign-off run
+     - route-11: ``make signoff NUM_CORES=12 SIGNOFF_CORES=12
+       SIGNOFF_ARGS=--record`` in a clean checkout of 2b65781
+       (``runs/route-11.rst``), which signs off release 1.1 on the rebuilt
+       start and release 1.2 on the ECO's database
+   * - verdict
+     - SIGNOFF PASS for ``signoff/rast_tone.toml``: 30 checks passed, ``frozen``
+       among them, and antenna, levels, faults and record not applicable;
+       every own check passed (xcheck, vt_share, fanout, floorplan,
+       scan_shift, pins, clones, hold_cells, liberty). Release 1.1 on the
+       rebuilt start: SIGNOFF PASS, 29 passed, every figure equal to
+       route-10's
+   * - release bars
+     - ``signoff run signoff/rast_tone.toml --release`` on route-11's ECO'd
+       database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
+       holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
+   * - release commit
+     - the commit that adds this note. After 2b65781 only the documents,
+       ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
+       wrote) and the release 1.2 views and clone record in
+       ``handoff/release-1.2/`` changed; no file that the flow or signoff
+       reads changed
+
+Figures of release 1.2 in route-11: setup slack +30.2 ps and hold slack
++11.0 ps over both modes and all corners at 941 ps, static drop 1.35% on the
+worse rail, 75.96 mW on the workload (clock tree 7.46, registers 10.74, logic
+11.82, SRAMs 45.95), 63,950 cells (9,326.0 um²), 2,593 of them hold cells.
+The ECO added 178 cells (160 by the ECO stage, 18 by the post-route stage),
+moved, removed and resized none of the start's, and routed 402 of its 64,187
+nets again. Drop and power are estimates, as is all timing through the SRAMs'
+typical-only models. ``runs/signoff.csv`` holds the figures under
+``rast_tone``.
+
+Against release 1.1 (route-10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.2 target
+   * - Hold-repair cells
+     - 2,577
+     - 2,593
+     - at most 3,000
+   * - Standard-cell area
+     - 9,296.2 um²
+     - 9,326.0 um²
+     - at most 9,400 um²
+   * - Power on the workload (estimate)
+     - 75.94 mW
+     - 75.96 mW
+     - below 77.0 mW
+   * - Hold slack, every mode, fast corner
+     - +9.4 ps
+     - +11.0 ps
+     - at least +6 ps
+   * - Setup slack, every mode
+     - +26.7 ps
+     - +30.2 ps
+     - at least 0
+   * - Cells moved, removed
+     -
+     - 0, 0
+     - 0
+   * - Nets routed again
+     -
+     - 402 (0.63%)
+     - at most 1% of 64,187
+
+Release 1.2: hand-off files
+---------------------------
+
+``handoff/rast.lef`` and ``handoff/rast_pin_order.csv`` are release 1.1's and
+hold for release 1.2: the ECO keeps every pin and the outline, and signoff
+holds the rebuilt abstract equal to the committed one. New for release 1.2 in
+``handoff/release-1.2/``: ``rast_slow.lib`` and ``rast_fast.lib`` (written
+from route-11's ECO'd layout by ``make tone-views``) and
+``clone_record.csv`` (the seven replicated registers, the tone copies among
+them, measured on route-11's final database). ``handoff/latency_record.csv``
+holds for both releases, since the tone adds no stage.
+
+Release 1.2: open items
+-----------------------
+
+The open items of release 1.1 stand. In addition:
+
+- The new scan links take 16 hold buffers, since each new flip-flop is
+  stitched ahead of a register on another clock leaf.
+- signoff's ``rebuilt`` check of release 1.2 compares the LEF abstract only;
+  the timing models are held to STA by the own check ``liberty``.
+- No mutant of the default draw falls in the tone logic; the tone runs were
+  seen failing on seven broken copies of the patched RTL instead
+  (``runs/tone-eco.rst``).
 
 Release 1.1: design and sign-off
 --------------------------------

@@ -956,7 +956,6 @@ the patched copy, and has its own targets and a ``[frozen]`` table whose start
 is release 1.1's routed database. The equivalence and RTL comparison of the
 sign-off command hold the ECO'd netlist to the synthesized patched RTL, and
 its frozen comparison holds placement, pins, pin order and outline to the
-start. The
-crossing entries name the new bits. The ECO writes its own scan chain list and
+start. The crossing entries name the new bits. The ECO writes its own scan chain list and
 clone record from its final database, and the own checks ``scan_shift`` and
 ``clones`` of release 1.2 read those rather than release 1.1's.

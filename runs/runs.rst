@@ -245,3 +245,71 @@ recorded.
      - 2,577
      - 9,296.2
      - ``route-10.rst``
+   * - eco-5
+     - 8f9b79b with ``eco/rtl.patch``
+     - the tone ECO stage alone on route-10's routed database: 152 cells, 326
+       nets routed again; its netlist could not be read (gates named as
+       their nets)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 after six passes
+     - 63,924
+     - none
+     - not recorded
+     - ``tone-eco.rst``
+   * - eco-6
+     - 8f9b79b with ``eco/rtl.patch``
+     - as eco-5 with the gates renamed, then the post-route stage, finish,
+       views and signoff of ``signoff/rast_tone.toml``: all passed but
+       ``frozen`` (an unused ``except``) and ``record``
+     - +30.2 sign-off
+     - 0
+     - +11.1 sign-off
+     - 0
+     - 0
+     - not recorded
+     - 7 added
+     - 9,326
+     - ``tone-eco.rst``
+   * - eco-7
+     - 8f9b79b with ``eco/rtl.patch``
+     - copies through a buffer each, scan enable nets with room; two copies
+       on the clock gates' trunk nets
+     - +30.2 extracted (slow)
+     - 0
+     - +11.2 extracted (fast)
+     - 0
+     - 0
+     - not recorded
+     - 14 added
+     - not recorded
+     - ``tone-eco.rst``
+   * - eco-8
+     - 8f9b79b with ``eco/rtl.patch``
+     - copies on real leaves; the ECO stage of route-11; post-route stage
+       stopped in routing for memory
+     - +29.9 extracted before the post-route stage (slow)
+     - 0
+     - -35.8 before the post-route stage (slow)
+     - 0
+     - 0 after six passes
+     - not recorded
+     - 16 added, not routed
+     - not recorded
+     - ``tone-eco.rst``
+   * - route-11
+     - 8f9b79b, and with ``eco/rtl.patch`` for release 1.2
+     - GDS and whole sign-off of both configurations, clean checkout of
+       commit 2b65781: release 1.1 equal to route-10; release 1.2 SIGNOFF
+       PASS, every own check passing
+     - +30.2 sign-off
+     - 0
+     - +11.0 sign-off
+     - 0
+     - 0
+     - 63,950
+     - 2,593
+     - 9,326.0
+     - ``route-11.rst``
