@@ -35,7 +35,7 @@ since a tag does not travel with a branch that is handed over.
        routed clock nets: hold +9.4 ps against the target of +6 ps, 2,577 hold
        cells, 9,296.2 um², 75.94 mW
    * - 1.2
-     - the commit that adds this row
+     - f25b7b0
      - route-11, a clean checkout of 2b65781
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
      - the ``tone`` bit, as a functional ECO on release 1.1's routed
@@ -78,7 +78,7 @@ finish (specification, section Release 1.2 as a functional ECO).
        database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
        holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
    * - release commit
-     - the commit that adds this note. After 2b65781 only the documents,
+     - f25b7b0, which adds this note. After 2b65781 only the documents,
        ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
        wrote) and the release 1.2 views and clone record in
        ``handoff/release-1.2/`` changed; no file that the flow or signoff

@@ -15,7 +15,7 @@ ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 The routed layout of route-11, the sign-off run of release 1.2: release 1.1's
 layout with the tone ECO.
 
-Release 1.2 (sign-off run route-11 at commit 2b65781) adds a `tone` bit that
+Release 1.2 (commit f25b7b0, sign-off run route-11 at commit 2b65781) adds a `tone` bit that
 inverts every gray value for negative-tone resist, as a functional ECO on release 1.1's routed layout: 160
 named cells placed in free sites and 18 cells of the post-route hold stage,
 with no placed cell moved or removed and 402 of the start's 64,187 nets routed
@@ -34,7 +34,7 @@ signoff` read SIGNOFF PASS, with every own check passing, and the release
 bars (`signoff run --release`) read SIGNOFF PASS on its database. An earlier
 issue of release 1.1 (commit 1b3fe81, run route-8) missed the hold target at
 +4.8 ps and is superseded. Release 1.0 (commit 21276c7, run route-6) signed
-off with SIGNOFF PASS. `doc/release.rst` has all three.
+off with SIGNOFF PASS. `doc/release.rst` has all four.
 
 ## Targets and results
 
