@@ -77,7 +77,13 @@ Its report (``eco.rpt``), in ps, with extracted parasitics at each corner:
      -
      - 0
 
-The worst new paths (``tone_paths.rpt``) after routing and extraction:
+After placement, with placement estimates for the new nets
+(``tone_eco_placed.rpt``), the worst new paths read +442.1 ps of setup (the D
+pin of ``tone_copy[7]``) and +34.5 ps of hold (the D pin of
+``tbuf_wr_data[127]``). That report, taken through the new cells, left out the
+scan inputs that the new flip-flops drive, where the post-route stage then
+found its 16 hold endpoints. The worst new paths (``tone_paths.rpt``) after
+routing and extraction:
 
 .. list-table::
    :header-rows: 1
