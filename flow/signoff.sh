@@ -58,6 +58,25 @@ if [ "$config" = signoff/rast_tone.toml ]; then
   clone_groups=eco/clone_groups.csv
 fi
 
+# The ECO may add no coupling between the two clock trees beyond release 1.1's, read from
+# the start's final database, and its models' clock pins stay within 1% of release 1.1's.
+clock_coupling() {
+  start=build/flow/results/asap7/rast/base
+  scripts/clock_nets.tcl "$start/6_final.odb" "$own/clock_nets_start.csv" || return 1
+  python3 scripts/clock_coupling.py "$start/6_final.spef" "$own/clock_nets_start.csv" \
+    > "$own/coupling_start.log" || return 1
+  limit=$(sed -n 's/^ *clk to ring_clk tree coupling: \([0-9.]*\) fF.*/\1/p' "$own/coupling_start.log")
+  if [ -z "$limit" ]; then
+    echo "clock_coupling: no tree coupling in $own/coupling_start.log FAIL"
+    return 1
+  fi
+  scripts/clock_nets.tcl "$results/6_final.odb" "$own/clock_nets.csv" || return 1
+  python3 scripts/clock_coupling.py "$results/6_final.spef" "$own/clock_nets.csv" \
+    --liberty "$results/views/rast_slow.lib" --reference-liberty handoff/rast_slow.lib \
+    --liberty "$results/views/rast_fast.lib" --reference-liberty handoff/rast_fast.lib \
+    --max-pin-increase 1 --max-tree-coupling "$limit"
+}
+
 # own checks
 check xcheck scripts/xcheck.sh
 check vt_share python3 scripts/check_vt.py "$results/6_final.v"
@@ -71,6 +90,7 @@ check clones scripts/test_clone_record.sh "$clone_design" signoff $clone_groups
 check hold_cells scripts/check_hold_cells.tcl "$results/6_final.odb"
 if [ "$config" = signoff/rast_tone.toml ]; then
   check liberty env WORK_HOME="$work" scripts/liberty_compare.tcl "$own/liberty_compare.csv"
+  check coupling clock_coupling
 fi
 
 # verdict

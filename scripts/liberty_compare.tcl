@@ -395,3 +395,4 @@ if { [llength $failures] } {
   puts "liberty_compare: [llength $failures] arcs optimistic or not compared FAIL"
   exit 1
 }
+puts "liberty_compare: [llength $rows] rows compared, no arc optimistic PASS"
