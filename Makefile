@@ -164,7 +164,7 @@ STAMP_tone_final = $(STAMP_final)
 .PHONY: eco-copy tone tone-views
 eco-copy: $(ECO_COPY)/copied
 tone: $(TONE_RESULTS)/6_final.gds
-tone-views: handoff/release-1.2/rast.lef handoff/release-1.2/rast_slow.lib handoff/release-1.2/rast_fast.lib
+tone-views: handoff/release-1.2.1/rast.lef handoff/release-1.2.1/rast_slow.lib handoff/release-1.2.1/rast_fast.lib
 
 $(ECO_COPY)/copied: $(STAMPS)/eco_copy.sha
 	scripts/eco_copy.sh $(ECO_COPY)
@@ -191,7 +191,7 @@ $(TONE_RESULTS)/6_final.gds: $(TONE_RESULTS)/5_route.odb $(STAMPS)/tone_final.sh
 	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' clean_finish
 	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/tone_paths.tcl RUN_LOG_NAME_STEM=6_tone_paths run
-	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb release-1.2 $(TONE_RESULTS)/clone_record.csv \
+	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb release-1.2.1 $(TONE_RESULTS)/clone_record.csv \
 		eco/clone_groups.csv
 
 $(TONE_VIEWS)/rast_%.lib: $(TONE_RESULTS)/6_final.gds flow/views.tcl
@@ -199,14 +199,14 @@ $(TONE_VIEWS)/rast_%.lib: $(TONE_RESULTS)/6_final.gds flow/views.tcl
 
 $(TONE_VIEWS)/rast.lef: $(TONE_VIEWS)/rast_slow.lib
 
-handoff/release-1.2/%: $(TONE_VIEWS)/%
+handoff/release-1.2.1/%: $(TONE_VIEWS)/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# hand-off clone record of release 1.2, from the ECO's final database
+# hand-off clone record of release 1.2.1, from the ECO's final database
 .PHONY: tone-clone-record
 tone-clone-record: $(TONE_RESULTS)/6_final.gds
-	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb $(RUN_NAME) handoff/release-1.2/clone_record.csv \
+	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb $(RUN_NAME) handoff/release-1.2.1/clone_record.csv \
 		eco/clone_groups.csv
 
 TONE_SIGNOFF_OUT ?= build/signoff/rast_tone

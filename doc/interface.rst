@@ -179,7 +179,7 @@ registers, so a sender sees them one cycle after the state that decided them.
 ``fmt_valid`` stays high and ``fmt_data`` and ``fmt_last`` stay unchanged
 until the beat is taken. While ``fmt_ready`` stays high, the beats of a tile
 leave in consecutive cycles. After ``fmt_ready`` has been low, ``fmt_valid``
-may stay low for up to two cycles after it rises again. ``fill_valid`` may rise and fall freely, and
+may stay low for up to three cycles after it rises again. ``fill_valid`` may rise and fall freely, and
 ``fill_ready`` may fall while ``fill_valid`` is low.
 
 Records
@@ -498,9 +498,9 @@ software reads ``commit`` until it returns 0.
 The status flags and the tile count reach the ring through synchronizers, so a
 read sees them a few ring cycles late. The ring side takes a new value of the
 count only while the synchronized ``core_in_reset`` is low and two successive
-samples of the Gray count agree. A read during or after a core reset therefore
-returns either the count from before the reset or 0, and 0 once the reset has
-ended and no tile has completed since.
+samples of the Gray count agree. A read during a core reset therefore returns
+the count from before the reset. After the reset a read returns 0, once the end
+of the reset has passed the synchronizers, until a tile completes.
 
 Resets
 ------

@@ -1,6 +1,6 @@
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -19,6 +19,9 @@
+@@ -21,6 +21,9 @@
    localparam logic [5:0] REG_STATUS = 6'h13;
    localparam logic [5:0] REG_COUNT = 6'h14;
  
@@ -10,7 +10,7 @@
    // ports
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -537,6 +540,7 @@
+@@ -579,6 +582,7 @@
    int tiles_sent = 0;
    int tiles_sent_total = 0;
    int format_tile_limit = SATURATE;
@@ -18,7 +18,7 @@
    int tiles_checked = 0;
    int format_ready_percent = 100;
    bit format_hold = 1'b0;
-@@ -775,7 +779,8 @@
+@@ -839,7 +843,8 @@
      end
  
      random_format = step(random_format);
@@ -28,7 +28,7 @@
    end
  
    // ring
-@@ -824,7 +829,7 @@
+@@ -889,7 +894,7 @@
      if (address == REG_RADIUS)
        return 16'h01FF;
      if (address == REG_CONTROL)
@@ -37,7 +37,7 @@
      if (address == REG_COMMIT)
        return 16'h0001;
      if (address == REG_STATUS)
-@@ -1357,10 +1362,15 @@
+@@ -1442,10 +1447,15 @@
  
    task automatic run_cases(input string names [$], input int outstanding, input bit serial,
                             input bit swap_first, input int gap, input int ready);
@@ -54,7 +54,7 @@
      foreach (names[i]) begin
        if (i > 0)
          quiet_core_reset();
-@@ -1975,6 +1985,240 @@
+@@ -2118,6 +2128,240 @@
      check_count("commits and resets");
    endtask
  
@@ -295,7 +295,7 @@
    // watchdog
    initial begin
      #(2000000.0);
-@@ -1984,6 +2228,7 @@
+@@ -2127,6 +2371,7 @@
  
    initial begin
      longint unsigned seed_value;
@@ -303,7 +303,7 @@
      void'($value$plusargs("test=%s", test_name));
      if (!$value$plusargs("seed=%d", seed_value))
        seed_value = 1;
-@@ -2015,18 +2260,14 @@
+@@ -2158,18 +2403,14 @@
        pass_latency_seen[i] = 0;
      $display("INFO run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
  

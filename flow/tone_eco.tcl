@@ -494,12 +494,48 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy $wire
   }
 }
-# as in the post-route stage, the tree's spacing rule is taken off the routed clock nets
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
+# The start's post-route stage took the tree's rule (double width and spacing) off every
+# clock net, so a new wire could take the next track beside the clk root (run eco-8: a
+# ring_clk leaf on 29 um of M4 beside it, 2.56 fF). Here the clock nets routed again get
+# the tree's rule, and the two port nets, whose wires stay, get its spacing on M4 to M7
+# only: on M1 to M3 the router would judge their kept pin connections beside the rails
+# against the rule (runs eco-2 and eco-3).
+set tree_rule [$block findNonDefaultRule CTS_NDR_0]
+if { $tree_rule eq "NULL" } {
+  utl::error FLW 923 "tone ECO: the start has no clock tree rule CTS_NDR_0"
+}
+set root_rule [odb::dbTechNonDefaultRule_create $block tone_clock_root]
+foreach layer [[$db getTech] getLayers] {
+  if { [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7 } {
+    continue
+  }
+  set layer_rule [odb::dbTechLayerRule_create $root_rule $layer]
+  set tree_layer_rule [$tree_rule getLayerRule $layer]
+  if { [$layer getRoutingLevel] >= 4 && $tree_layer_rule ne "NULL" } {
+    $layer_rule setWidth [$tree_layer_rule getWidth]
+    $layer_rule setSpacing [$tree_layer_rule getSpacing]
+  } else {
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
   }
 }
+set ruled_nets {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { [$net getSigType] eq "CLOCK" } {
+    $net setNonDefaultRule $tree_rule
+    lappend ruled_nets "$name tree"
+  }
+}
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  if { [dict exists $changed [$net getName]] } {
+    utl::error FLW 924 "tone ECO: the port net of $port is routed again"
+  }
+  $net setNonDefaultRule $root_rule
+  lappend ruled_nets "[$net getName] root"
+}
+utl::info FLW 925 "tone ECO: spacing rules on [join $ruled_nets {, }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/tone_eco_congestion.rpt
 
 set arguments ""
@@ -591,6 +627,10 @@ puts $report [format "%-34s %d of %d (%.2f%%)" "nets rerouted" $rerouted $start_
   [expr { 100.0 * $rerouted / $start_nets }]]
 puts $report [format "%-34s %d" "router violations after" $violations]
 puts $report [format "%-34s %d" "antenna violations after" $antennas]
+puts $report ""
+foreach entry $ruled_nets {
+  puts $report "spacing rule: [lindex $entry 1] rule on [lindex $entry 0]"
+}
 puts $report ""
 foreach join $joins {
   puts $report "scan: [lindex $join 0] ahead of [lindex $join 1]"

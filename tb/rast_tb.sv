@@ -12,6 +12,8 @@ module rast_tb;
   localparam int SATURATE = 1000000;
   localparam int TILE_TIMEOUT = 60000;
   localparam int RING_TIMEOUT = 600;
+  localparam int FORMAT_START = 16;
+  localparam int FORMAT_GAP = 3;
 
   localparam logic [5:0] REG_RADIUS = 6'h10;
   localparam logic [5:0] REG_CONTROL = 6'h11;
@@ -250,15 +252,19 @@ module rast_tb;
   endtask
 
   // bench bin sets
-  // one shared edge gives d far below -4 blur widths at every pixel, so a group that a
-  // feature touches reads 255 in every lane and any other group reads 0, as the walker
-  // rules alone decide
+  // edge 0 gives d far below -4 blur widths at every pixel, so a group that a feature on it
+  // touches reads 255 in every lane and any other group reads 0, as the walker rules alone
+  // decide. edge 1 lies far above 4 blur widths, and a feature on it adds no coverage
   localparam logic [63:0] FULL_EDGE = {18'h0, 1'b1, 1'b0, 20'h80000, 12'h0, 12'h0};
+  localparam logic [63:0] CLEAR_EDGE = {18'h0, 1'b1, 1'b0, 20'h7FFFF, 12'h0, 12'h0};
+  localparam int BOX_EDGES = 2;
+  localparam int FEATURES_MAX = 128;
 
   int box_words [SLOTS];
 
-  function automatic logic [63:0] box_feature(input int x0, input int y0, input int x1, input int y1);
-    return {3'b000, 9'd1, 8'd0, 11'(y1), 11'(x1), 11'(y0), 11'(x0)};
+  function automatic logic [63:0] box_feature(input int x0, input int y0, input int x1, input int y1,
+                                              input int first = 0);
+    return {3'b000, 9'd1, 8'(first), 11'(y1), 11'(x1), 11'(y0), 11'(x0)};
   endfunction
 
   function automatic int group_low(input int low, input int radius);
@@ -294,14 +300,15 @@ module rast_tb;
     int row_last;
     int edges;
     bit touched [0:255];
-    edges = 1;
+    edges = BOX_EDGES;
     base = slot*FILL_SLOT + box_words[slot];
     tile = case_sets[slot];
     set_begin[slot*TILES_MAX + tile] = base;
-    fill_mem[base] = {2'b00, 1'b0, features.size() == 0, FULL_EDGE};
+    fill_mem[base] = {2'b00, 1'b0, 1'b0, FULL_EDGE};
+    fill_mem[base + 1] = {2'b00, 1'b0, features.size() == 0, CLEAR_EDGE};
     foreach (features[i])
-      fill_mem[base + 1 + i] = {2'b00, 1'b1, i == features.size() - 1, features[i]};
-    box_words[slot] += 1 + features.size();
+      fill_mem[base + BOX_EDGES + i] = {2'b00, 1'b1, i == features.size() - 1, features[i]};
+    box_words[slot] += BOX_EDGES + features.size();
     case_sets[slot]++;
 
     for (int g = 0; g < 256; g++)
@@ -315,6 +322,8 @@ module rast_tb;
       column_last = group_high(x1, radius);
       row_first = group_low(y0, radius);
       row_last = group_high(y1, radius);
+      if (i >= FEATURES_MAX || features[i][51:44] != 8'd0)
+        continue;
       if (features[i][60:52] == 9'd0 || x0 > x1 || y0 > y1 || int'(features[i][51:44]) + int'(features[i][60:52]) > edges)
         continue;
       if (column_last < 0 || column_first > 15 || row_last < 0 || row_first > 15)
@@ -347,6 +356,39 @@ module rast_tb;
     for (int i = 0; i < count; i++)
       features.push_back(box_feature(-1024, -1024, 1023, 1023));
     box_set(slot, features, 64);
+  endfunction
+
+  // feature i alone touches one group of a checkerboard, with its widened box on the edges of
+  // that group, and flip mirrors the rows and columns so that every bound bit of every range
+  // table entry takes both values. the two full-tile words after the 128th feature are dropped
+  function automatic void box_checkerboard(input int slot, input bit flip, input int radius);
+    logic [63:0] features [$];
+    int row;
+    int column;
+    for (int i = 0; i < FEATURES_MAX; i++) begin
+      row = i / 8;
+      column = 2 * (i % 8) + row % 2;
+      if (flip) begin
+        row = 15 - row;
+        column = 15 - column;
+      end
+      features.push_back(box_feature(32*column - 256 + radius, 32*row - 256 + radius,
+                                     32*column - 225 - radius, 32*row - 225 - radius));
+    end
+    features.push_back(box_feature(-1024, -1024, 1023, 1023));
+    features.push_back(box_feature(-1024, -1024, 1023, 1023));
+    box_set(slot, features, radius);
+  endfunction
+
+  // group 0 stays open until the range table is built, so its one-edge feature waits for the
+  // end of the group before it issues, right after a feature that adds nothing
+  function automatic void box_first_wait(input int slot, input int radius);
+    logic [63:0] features [$];
+    features.push_back(box_feature(-250, -250, -250, -250, 1));
+    features.push_back(box_feature(-250, -250, -250, -250));
+    for (int i = 0; i < 96; i++)
+      features.push_back(box_feature(32 * (i % 8) - 16, 32 * (i / 8) - 112, 32 * (i % 8) - 16, 32 * (i / 8) - 112));
+    box_set(slot, features, radius);
   endfunction
 
   function automatic int set_id(input int slot, input int tile);
@@ -543,6 +585,9 @@ module rast_tb;
   logic [64:0] format_held = '0;
   int format_ready_run = 0;
   bit format_follows = 1'b0;
+  int format_wait = 0;
+  int format_gap = 0;
+  int count_at_reset = 0;
   bit expect_overrun = 1'b0;
 
   always @(posedge clk) begin : fill_agent
@@ -726,6 +771,17 @@ module rast_tb;
                          beat, beat - 1, format_ready_run));
       end
 
+      // resuming after fmt_ready was low
+      if (done_queue.size() > 0 && format_wait >= FORMAT_START && fmt_ready === 1'b1 && fmt_valid !== 1'b1) begin
+        format_gap++;
+        checks++;
+        if (format_gap == FORMAT_GAP + 1)
+          fail($sformatf("fmt_valid low for %0d cycles with fmt_ready high while beat %0d of a completed tile waits",
+                         format_gap, beat));
+      end else begin
+        format_gap = 0;
+      end
+
       if (fmt_valid === 1'b1 && done_queue.size() == 0) begin
         fail("fmt_valid is high with no completed tile to send");
       end else if (fmt_valid === 1'b1 && fmt_ready) begin
@@ -760,12 +816,20 @@ module rast_tb;
       format_held = {fmt_last, fmt_data};
       format_follows = taken && beat != 0;
       done_previous = (tile_done === 1'b1);
+      if (done_queue.size() == 0 || (taken && beat == 0))
+        format_wait = 0;
+      else if (format_wait < SATURATE)
+        format_wait++;
     end else begin
       format_hold = 1'b0;
       format_follows = 1'b0;
       done_previous = 1'b0;
+      format_wait = 0;
+      format_gap = 0;
     end
 
+    if (core_n() >= 1 && core_n() <= 4)
+      count_at_reset = dones % 65536;
     if (core_cleared()) begin
       done_queue.delete();
       dones = 0;
@@ -801,6 +865,7 @@ module rast_tb;
   logic [31:0] ring_reset_data = '0;
   bit ring_mark_commit = 1'b0;
   real ring_commit_time = 0.0;
+  bit ring_direct_low = 1'b0;
 
   // expected tile count and status
   int count_history [0:63];
@@ -878,7 +943,13 @@ module rast_tb;
         low = count_history[(sample_edge - WINDOW) & 63];
         high = count_history[(sample_edge + 2) & 63];
         if (core_reset_period) begin
-          if (value == 0) begin
+          if (count_at_reset > old_count_high)
+            old_count_high = count_at_reset;
+          // the ring holds its copy over the reset, so only the count from before it is read
+          if (core_ring_low > WINDOW && !count_in_window(int'(value), old_count_low, old_count_high)) begin
+            fail($sformatf("tile_count read during a core reset returned %0d, expected the count before the reset (%0d to %0d)",
+                           value, old_count_low, old_count_high));
+          end else if (value == 0) begin
             count_zero_seen = 1'b1;
           end else if (count_zero_seen) begin
             fail($sformatf("tile_count read during or after a core reset returned %0d after it had returned 0", value));
@@ -961,6 +1032,20 @@ module rast_tb;
       kind = (n <= 2) ? 0 : (n == 3) ? 1 : 2;
     else
       kind = (m <= 3) ? 2 : (m == 4) ? 1 : 0;
+
+    // in test mode the pin resets the node at this edge, and the packet sampled one edge
+    // earlier is lost with the output register
+    if (test_mode) begin
+      kind = ring_rst_n ? 0 : 2;
+      if (!ring_rst_n && ring_history_class[(ring_edge - 1) & 7] == 0)
+        ring_history_class[(ring_edge - 1) & 7] = 1;
+      if (ring_direct_low) begin
+        checks++;
+        if (ring_out_valid !== 1'b0)
+          fail("ring_out_valid is high in the cycle after a ring edge with ring_rst_n low in test mode");
+      end
+    end
+    ring_direct_low = test_mode && !ring_rst_n;
     ring_history_class[slot] = kind;
 
     // what leaves now was sampled two edges ago
@@ -1432,6 +1517,21 @@ module rast_tb;
     start_budget = start_pulses + 2;
     `WAIT_UNTIL(tiles_sent >= base + 2, 2 * TILE_TIMEOUT, "the two tiles at the walker limits were not sent")
     check_count("tiles at the walker limits");
+
+    // range table entries and a waiting first edge
+    box_clear(1, "range table");
+    box_checkerboard(1, 1'b0, 12);
+    box_checkerboard(1, 1'b1, 12);
+    box_first_wait(1, 12);
+    ring_write_accepted(REG_RADIUS, 16'd12);
+    commit_and_wait();
+    base = tiles_sent;
+    for (int k = 0; k < 3; k++)
+      fill_queue.push_back(set_id(1, k));
+    start_budget = start_pulses + 3;
+    `WAIT_UNTIL(tiles_sent >= base + 3, TILE_TIMEOUT, "the range table tiles were not sent")
+    check_status(3'b001, "two bin sets of 130 features");
+    check_count("range table tiles");
   endtask
 
   task automatic run_ring();
@@ -1543,6 +1643,17 @@ module rast_tb;
     `WAIT_UNTIL(tiles_sent >= 1, TILE_TIMEOUT, "the tile held by enable 0 was not sent after enable was set")
     check_status(case_flags(0, 0), "enable test");
     check_count("enable test");
+
+    // enable back at its default after a core reset
+    ring_write_accepted(REG_CONTROL, 16'h0);
+    commit_and_wait();
+    quiet_core_reset();
+    ring_read(REG_CONTROL, value);
+    fill_queue.push_back(set_id(0, 1));
+    start_budget = start_pulses + 1;
+    `WAIT_UNTIL(tiles_sent >= 1, TILE_TIMEOUT, "no tile began after a core reset with the shadow enable at 0")
+    check_status(case_flags(0, 1), "a core reset with the shadow enable at 0");
+    check_count("a core reset with the shadow enable at 0");
   endtask
 
   task automatic run_starts();
@@ -1803,6 +1914,8 @@ module rast_tb;
   task automatic run_ring_reset();
     bit ok;
     int tile;
+    int base;
+    int seq;
     logic [15:0] value;
     logic [15:0] kept [0:SHADOW_REGS-1];
     power_up();
@@ -1879,6 +1992,36 @@ module rast_tb;
     `WAIT_UNTIL(tiles_sent >= 5, 4 * TILE_TIMEOUT, "tiles were lost across the ring reset")
     check_count("ring resets");
     check_status(case_flags(0, tile), "ring resets");
+
+    // test mode, resets straight from the pins
+    @(negedge clk);
+    test_mode = 1'b1;
+    base = tiles_sent;
+    fill_queue.push_back(set_id(0, tile));
+    start_budget = start_pulses + 1;
+    for (int address = 0; address < SHADOW_REGS; address++)
+      ring_read(6'(address), value);
+    `WAIT_UNTIL(tiles_sent >= base + 1, TILE_TIMEOUT, "no tile was sent in test mode")
+    check_count("a tile in test mode");
+    @(posedge ring_clk);
+    #(phase_ns(ring_period_ns));
+    ring_rst_n = 1'b0;
+    // the node samples this write at the third ring edge with the pin low, which a
+    // synchronized reset may not have reached yet
+    ring_issue(ring_packet(1'b1, 0, 6'h01, 1'b0, 1'b0, 4'h0, kept[1] ^ 16'h0021), 1'b0, seq);
+    wait_ring(8);
+    #(phase_ns(ring_period_ns));
+    ring_rst_n = 1'b1;
+    ring_read(6'h01, value);
+    checks++;
+    if (value !== kept[1])
+      fail($sformatf("write sampled while ring_rst_n was low in test mode changed shadow register 1 to %h", value));
+    for (int address = 0; address < SHADOW_REGS; address++)
+      ring_read(6'(address), value);
+    commit_and_wait();
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_ring(2);
   endtask
 
   task automatic run_reset_commit();
