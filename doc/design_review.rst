@@ -15,7 +15,9 @@ Release 1.2, the tone reversal built as a functional ECO on release 1.1's
 routed database, was reviewed in the same way against the requirements and the
 plan. Findings 17 to 20 concern how the ECO is built and signed off. In their
 rows, a check of signoff or an own check is that of the release 1.2 sign-off
-configuration (``signoff/rast_tone.toml``) in run route-11.
+configuration (``signoff/rast_tone.toml``) in run route-11. Finding 21, from
+the measurements of release 1.2's layout, is answered in release 1.2.1 and
+covered in run route-12.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,8 @@ configuration (``signoff/rast_tone.toml``) in run route-11.
      - serious
      - ``fill_last`` completes the set even on a dropped word, and the overflow
        flag is set.
-     - ``flags`` (case ``overflow``)
+     - ``flags`` (case ``overflow``), and ``config`` (two feature words past
+       the 128th in each checkerboard set, dropped with ``fill_overflow``)
    * - 6
      - The word sent in the cycle after ``fill_last`` is taken into a complete
        bank.
@@ -95,7 +98,8 @@ configuration (``signoff/rast_tone.toml``) in run route-11.
      - minor
      - The ring side takes a new count only while the synchronized core reset
        is low and two successive samples agree.
-     - ``core_reset`` (counter read during and after the reset)
+     - ``core_reset`` (counter read during and after the reset; a read during
+       a long reset must return the count from before it)
    * - 11
      - With 8 lanes the first pass's gray values wait for the second pass.
      - minor
@@ -194,3 +198,14 @@ configuration (``signoff/rast_tone.toml``) in run route-11.
        database, and the own checks of release 1.2 read those.
      - ``scan_shift`` and ``clones`` of release 1.2 on the ECO's records, in
        route-11
+   * - 21
+     - The start carries no clock tree rule, since release 1.1's post-route
+       stage takes it off, so the ECO routes the ``ring_clk`` leaf of
+       ``ring_tone`` on the next M4 track beside the ``clk`` root for 29 um:
+       3.18 fF between two asynchronous clocks, and the ``clk`` pin of the
+       timing models rises from 17.22 to 19.21 fF.
+     - serious
+     - The ECO gives the clock nets that it routes again the tree's rule, and
+       the two port nets, whose wires stay, its spacing on M4 to M7.
+     - own check ``coupling`` (tree coupling no higher than release 1.1's,
+       clock pins within 1%), in route-12

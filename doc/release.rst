@@ -41,6 +41,146 @@ since a tag does not travel with a branch that is handed over.
      - the ``tone`` bit, as a functional ECO on release 1.1's routed
        database: 160 cells by name and 18 of hold repair, none moved or removed, 402 nets
        routed again; hold +11.0 ps, 2,593 hold cells, 9,326.0 um², 75.96 mW
+   * - 1.2.1
+     - the commit that adds this note
+     - route-12, a clean checkout of 1d3a0e9
+     - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
+     - release 1.2's function; the ECO routes with the clock tree's spacing
+       rules, so the coupling between the two clock trees falls from 3.96 to
+       0.82 fF (release 1.1: 1.66) and the ``clk`` pin of the models from
+       19.21 to 17.26 fF (release 1.1: 17.22); bench checks that catch every
+       survivor of the mutant draws of seeds 2 and 3
+
+Release 1.2.1: design and sign-off
+----------------------------------
+
+Release 1.2.1 keeps release 1.2's function, pins and outline and changes how
+the ECO routes (specification, section Release 1.2 as a functional ECO): the
+clock nets that it routes again get the clock tree's double width and spacing
+rule, and the ``clk`` and ``ring_clk`` port nets, whose wires stay, its
+spacing on M4 to M7. Release 1.2 had routed the ``ring_clk`` leaf of the
+shadow bit on the M4 track next to the ``clk`` root for 29 um
+(``runs/eco-9.rst``). The testbench gained checks that catch every survivor of
+the mutant draws of seeds 2 and 3 on both releases' benches
+(``runs/route-12.rst``), and the own check ``liberty`` now ends with a PASS or
+FAIL line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL
+     - release 1.1's (commit 8f9b79b) with ``eco/rtl.patch``, as release 1.2
+   * - flow, constraints and hand-off files
+     - commit 1d3a0e9
+   * - sign-off run
+     - route-12: ``make signoff NUM_CORES=12 SIGNOFF_CORES=12
+       SIGNOFF_ARGS=--record`` in a clean checkout of 1d3a0e9
+       (``runs/route-12.rst``)
+   * - verdict
+     - SIGNOFF PASS for ``signoff/rast_tone.toml``: 30 checks passed, ``frozen``
+       among them, and antenna, levels, faults and record not applicable;
+       every own check passed (xcheck, vt_share, fanout, floorplan,
+       scan_shift, pins, clones, hold_cells, liberty, coupling). Release 1.1
+       on the rebuilt start: SIGNOFF PASS, 29 passed, its database equal to
+       route-10's
+   * - release bars
+     - ``signoff run signoff/rast_tone.toml --release`` on route-12's ECO'd
+       database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
+       holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
+   * - release commit
+     - the commit that adds this note. After 1d3a0e9 only the documents,
+       ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
+       wrote), ``scripts/wire_picture.py`` (the records' wire pictures) and
+       the views and clone record in ``handoff/release-1.2.1/`` changed; no
+       file that the flow or signoff reads changed
+
+Figures of release 1.2.1 in route-12: setup slack +27.4 ps and hold slack
++9.7 ps over both modes and all corners at 941 ps, static drop 1.35% on the
+worse rail, 75.96 mW on the workload (clock tree 7.45, registers 10.74, logic
+11.82, SRAMs 45.95), 63,948 cells (9,325.8 um²), 2,591 of them hold
+cells. The ECO added 176 cells (160 by the ECO stage, 16 by the post-route
+stage), moved, removed and resized none of the start's, and routed 427 of its
+64,187 nets again. Drop and power are estimates, as is all timing through the
+SRAMs' typical-only models. ``runs/signoff.csv`` holds the figures under
+``rast_tone``.
+
+Against release 1.2 (route-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+     - Target
+   * - ``clk`` to ``ring_clk`` tree coupling
+     - 3.96 fF
+     - 0.82 fF
+     - at most release 1.1's 1.66 fF
+   * - ``clk`` pin capacitance, slow and fast models
+     - 19.21, 19.67 fF
+     - 17.26, 17.72 fF
+     - within 1% of release 1.1's 17.22, 17.68 fF
+   * - Hold-repair cells
+     - 2,593
+     - 2,591
+     - at most 3,000
+   * - Standard-cell area
+     - 9,326.0 um²
+     - 9,325.8 um²
+     - at most 9,400 um²
+   * - Power on the workload (estimate)
+     - 75.96 mW
+     - 75.96 mW
+     - below 77.0 mW
+   * - Hold slack, every mode, fast corner
+     - +11.0 ps
+     - +9.7 ps
+     - at least +6 ps
+   * - Setup slack, every mode
+     - +30.2 ps
+     - +27.4 ps
+     - at least 0
+   * - Cells moved, removed
+     - 0, 0
+     - 0, 0
+     - 0
+   * - Nets routed again
+     - 402 (0.63%)
+     - 427 (0.67%)
+     - at most 641
+   * - Mutants caught, seeds 1, 2 and 3, both benches
+     - 30, 25 and 29 of 30; 20, 19 and 18 of 20
+     - all
+     - 26 of 30 and 14 of 20 each
+
+Release 1.2.1: hand-off files
+-----------------------------
+
+``handoff/rast.lef`` and ``handoff/rast_pin_order.csv`` are release 1.1's and
+hold for release 1.2.1. ``handoff/release-1.2.1/`` holds ``rast_slow.lib`` and
+``rast_fast.lib`` (written from route-12's ECO'd layout by ``make
+tone-views``) and ``clone_record.csv`` (from route-12's final database).
+Release 1.2's files stay in ``handoff/release-1.2/`` at its commit f25b7b0.
+
+Release 1.2.1: open items
+-------------------------
+
+The open items of release 1.1 stand. In addition:
+
+- The post-route stage is release 1.1's script, which takes every clock rule
+  off before its routing, so the few clock nets that its router moves (12 in
+  route-12, by at most 4.8 um) are routed without one. The coupling and pin
+  figures are those of the final database, after that stage.
+- The shadow bit's ``ring_clk`` leaf still runs beside the ``clk`` root for
+  4.5 um, three M4 tracks from it, at 0.27 fF. Crosstalk between the two
+  clocks is not analysed; the limits are on capacitance.
+- The new scan links take 14 hold buffers, since each new flip-flop is
+  stitched ahead of a register on another clock leaf.
+- signoff's ``rebuilt`` check of release 1.2.1 compares the LEF abstract only;
+  the timing models are held to STA by the own check ``liberty``.
 
 Release 1.2: design and sign-off
 --------------------------------
@@ -138,7 +278,8 @@ Release 1.2: hand-off files
 ``handoff/rast.lef`` and ``handoff/rast_pin_order.csv`` are release 1.1's and
 hold for release 1.2: the ECO keeps every pin and the outline, and signoff
 holds the rebuilt abstract equal to the committed one. New for release 1.2 in
-``handoff/release-1.2/``: ``rast_slow.lib`` and ``rast_fast.lib`` (written
+``handoff/release-1.2/`` (at commit f25b7b0; release 1.2.1's files replace
+them): ``rast_slow.lib`` and ``rast_fast.lib`` (written
 from route-11's ECO'd layout by ``make tone-views``) and
 ``clone_record.csv`` (the seven replicated registers, the tone copies among
 them, measured on route-11's final database). ``handoff/latency_record.csv``

@@ -892,6 +892,67 @@ The macros have typical timing only (218 ps clock to output, 50 ps setup) and
 take a 10% derate. Timing and power figures that rest on them are
 estimates.
 
+Verification
+============
+
+The reference model (``model/rast_model.py``) writes each case in
+``tests/cases``: the fill words, the configuration, the gray words of every
+tile and the final status. The self-checking testbench (``tb/rast_tb.sv``)
+drives the ports from the interface manual alone and compares every
+formatter beat with the model's word. In every run it also checks the
+valid/ready rules of both ports, that ``fmt_valid`` is never low for more than
+three cycles with ``fmt_ready`` high while a finished tile waits, the ring's
+response one ring cycle after each packet, ``pass_out`` two cycles after
+``pass_in``, and the status flags and tile count read over the ring. The runs
+are the plusargs entries of ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - the workload tiles with a start always pending; prints the tile
+       interval and the passthrough latency, and gives the activity for power
+   * - ``stalls``
+     - the ``edges`` and ``format`` cases with gaps on both ports
+   * - ``flags``
+     - overflow, format error, the last beat and the gray clamp, one tile at a
+       time
+   * - ``config``
+     - the ``config`` case; the walker limits at an odd radius; two
+       checkerboard tiles at radius 12 in which each feature alone touches its
+       group, with its widened box on the group's edges, the second mirrored,
+       so that every bound bit of every range table entry is used at both
+       values, each set with two feature words past the 128th that must be
+       dropped and set ``fill_overflow``; a tile that holds group 0 open while
+       the range table is built, so a one-edge feature waits before it issues
+   * - ``ring``
+     - every kind of packet, shadow read-back, refused writes while busy,
+       ``enable`` at 0 holding tiles, and ``enable`` back at 1 after a core
+       reset while the shadow bit stays 0
+   * - ``starts``
+     - requests while two are pending, back-to-back sets with a word in the
+       cycle after ``fill_last``, the alternation of the tile buffers
+   * - ``core_reset``
+     - core resets at random phases in mid-traffic, a reset low across a
+       single edge, the first access after each reset, and ``tile_count``
+       during a long reset, which must return the count from before it
+   * - ``ring_reset``
+     - ring resets in mid-traffic and the first packet after each; at the end,
+       test mode with traffic and a ring reset straight from its pin
+   * - ``reset_commit``
+     - core resets at offsets inside a commit, and a commit made during a
+       core reset
+
+Three more entries repeat ``stalls``, ``core_reset`` and ``ring_reset`` with
+other seeds. Release 1.2 adds its tone runs after a fresh reset inside the
+same entries (``+then=NAME``). signoff runs the bench on the RTL and on the
+synthesized and final netlists, and draws mutants of the RTL. Each sign-off
+run draws the default set, and the sets of ``--seed 2`` and ``--seed 3`` are
+drawn beside it for review. All three are caught in full on both releases'
+benches (``runs/route-12.rst``).
+
 Release 1.2 as a functional ECO
 ===============================
 
@@ -949,6 +1010,19 @@ New cells go into free sites, where filler cells make way, and no placed
 standard cell or macro moves. The changed nets are routed incrementally, and
 the database is then extracted, timed at both corners and passed through the
 post-route hold repair stage.
+
+The clock tree gives its double width and spacing rule only to the root and
+first-level nets of each tree, and release 1.1's post-route stage takes it off
+them before its own routing, so the start carries no rule. Routed without one,
+a new wire may take the next track beside a clock root, and a ``ring_clk``
+leaf did so beside the ``clk`` root in release 1.2. In release 1.2.1 the ECO
+therefore gives the clock nets that it routes again the tree's rule, and the
+``clk`` and ``ring_clk`` port nets, whose wires it keeps, the rule's spacing on
+M4 to M7. On M1 to M3 the rule is left off those nets, because the router then
+judges their kept pin connections beside the supply rails against it. The ECO
+may add no coupling between the two clock trees beyond release 1.1's, and the
+clock pin capacitance of its timing models stays within 1% of release 1.1's
+(own check ``coupling``).
 
 Release 1.2 has its own sign-off configuration (``signoff/rast_tone.toml``).
 It includes the same locked limits as release 1.1, reads the design file of

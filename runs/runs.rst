@@ -313,3 +313,31 @@ recorded.
      - 2,593
      - 9,326.0
      - ``route-11.rst``
+   * - eco-9
+     - 8f9b79b with ``eco/rtl.patch``
+     - the ECO stage of commit 1d3a0e9 (the tree's rule on the clock nets it
+       routes again, spacing on the port nets) on route-11's start, post-route
+       stage, finish and views
+     - +27.4 extracted after the post-route stage (slow)
+     - 0
+     - +9.7 extracted after the post-route stage (fast)
+     - 0
+     - 0 after seven passes, and after four in the post-route stage
+     - not recorded
+     - 14 added by the post-route stage
+     - not recorded
+     - ``eco-9.rst``
+   * - route-12
+     - 8f9b79b, and with ``eco/rtl.patch`` for release 1.2.1
+     - GDS and whole sign-off of both configurations, clean checkout of
+       commit 1d3a0e9: release 1.1 equal to route-10; release 1.2.1 SIGNOFF
+       PASS, every own check passing
+     - +27.4 sign-off
+     - 0
+     - +9.7 sign-off
+     - 0
+     - 0
+     - 63,948
+     - 2,591
+     - 9,325.8
+     - ``route-12.rst``

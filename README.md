@@ -10,20 +10,26 @@ beamlet formatter reads, and a 256-bit blanking bus of the west neighbour
 crosses the block in two flop stages. The block is a flat hard macro in the
 ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 
-![routed layout](runs/route-11.png)
+![routed layout](runs/route-12.png)
 
-The routed layout of route-11, the sign-off run of release 1.2: release 1.1's
-layout with the tone ECO.
+The routed layout of route-12, the sign-off run of release 1.2.1: release
+1.1's layout with the tone ECO.
 
-Release 1.2 (commit f25b7b0, sign-off run route-11 at commit 2b65781) adds a `tone` bit that
-inverts every gray value for negative-tone resist, as a functional ECO on release 1.1's routed layout: 160
-named cells placed in free sites and 18 cells of the post-route hold stage,
-with no placed cell moved or removed and 402 of the start's 64,187 nets routed
-again. The RTL and testbench change is a patch in
-`eco/` applied to a copy; release 1.1's RTL, testbench and flow scripts are
-unchanged, so make rebuilds its database. One clean `make signoff` read
-SIGNOFF PASS for both releases with every own check passing, and the release
-bars on the ECO'd database (`signoff run signoff/rast_tone.toml --release`) read SIGNOFF PASS, 31 passed, record 17 of 17.
+Release 1.2.1 (the commit that adds this paragraph, sign-off run route-12 at commit 1d3a0e9) adds a
+`tone` bit that inverts every gray value for negative-tone resist, as a
+functional ECO on release 1.1's routed layout: 160 named cells placed in free
+sites and 16 cells of the post-route hold stage, with no placed cell moved or
+removed and 427 of the start's 64,187 nets routed again. It has release 1.2's
+function and routes the ECO with the clock tree's spacing rules, so the
+coupling between the `clk` and `ring_clk` trees is 0.82 fF (release 1.1:
+1.66, release 1.2: 3.96) and the `clk` pin of its timing models 17.26 fF
+(release 1.1: 17.22, release 1.2: 19.21). The RTL and testbench change is a
+patch in `eco/` applied to a copy; release 1.1's RTL, testbench and flow
+scripts are unchanged, so make rebuilds its database. One clean `make
+signoff` read SIGNOFF PASS for release 1.1 and release 1.2.1 with every own
+check passing, and the release bars on the ECO'd database (`signoff run
+signoff/rast_tone.toml --release`) read SIGNOFF PASS, 31 passed, record 17 of 17. Release 1.2 (commit
+f25b7b0, run route-11) is superseded.
 
 Release 1.1 (commit 41d815b, sign-off run route-10 at commit b23b992)
 takes back the area and power of release 1.0's hold repair: 2,577 hold cells
@@ -34,47 +40,51 @@ signoff` read SIGNOFF PASS, with every own check passing, and the release
 bars (`signoff run --release`) read SIGNOFF PASS on its database. An earlier
 issue of release 1.1 (commit 1b3fe81, run route-8) missed the hold target at
 +4.8 ps and is superseded. Release 1.0 (commit 21276c7, run route-6) signed
-off with SIGNOFF PASS. `doc/release.rst` has all four.
+off with SIGNOFF PASS. `doc/release.rst` has all five.
 
 ## Targets and results
 
-Figures are those of the sign-off run route-11 (`make signoff` in a clean
-checkout of commit 2b65781), which rebuilt release 1.1 (figures equal to
-route-10's) and signed off release 1.2 on the ECO'd database with
+Figures are those of the sign-off run route-12 (`make signoff` in a clean
+checkout of commit 1d3a0e9), which rebuilt release 1.1 (figures equal to
+route-10's) and signed off release 1.2.1 on the ECO'd database with
 `signoff/rast_tone.toml`, and of the bench and CI on the patched RTL. The
-release 1.1 and 1.2 targets are the project's own (`[[goal]]` entries in the
-two configurations and the own checks `hold_cells` and `liberty`).
+release 1.1 and 1.2.1 targets are the project's own (`[[goal]]` entries in the
+two configurations and the own checks `hold_cells`, `liberty` and
+`coupling`).
 
-| Target | Limit | Result, release 1.2 | From |
+| Target | Limit | Result, release 1.2.1 | From |
 |---|---|---|---|
-| Verdict of the release 1.2 configuration | SIGNOFF PASS, `frozen` included, every own check passing | SIGNOFF PASS, 30 passed; every own check passing | route-11 |
-| Equivalence and RTL comparison | ECO'd netlist against the synthesized patched RTL | pass (208 of 28,400 RTL compare points on random cycles) | route-11, sign-off |
-| Cells moved, cells removed | 0 | 0 and 0 (and none resized) | route-11, `frozen` |
-| Cells added | what the change needs, its buffers and hold cells | 178: 160 by the ECO (128 XNORs, 10 scan flip-flops, 8 buffers, 14 gates), 2 buffers and 16 hold cells by the post-route stage | route-11, `runs/route-11.rst` |
-| Nets routed again | ≤ 1% of 64,187 | 402 (0.63%) | route-11, `frozen` |
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +30.2 ps, every mode and corner | route-11, sign-off |
-| Hold at FF, every mode | ≥ +6 ps | +11.0 ps, `func` and `shift` | route-11, sign-off |
-| Hold cells | ≤ 3,000 | 2,593 (262.8 um²) | route-11, `check_hold_cells.tcl` |
-| Standard-cell area | ≤ 9,400 um² | 9,326.0 um² | route-11, sign-off |
-| Power on the workload | below 77.0 mW | 75.96 mW: clock tree 7.46, registers 10.74, logic 11.82, SRAMs 45.95 (an estimate) | route-11, sign-off |
-| Static IR drop | ≤ 3% per rail | 1.35% on the worse rail (an estimate: SRAMs at their stated full-rate power) | route-11, sign-off |
-| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-11, sign-off |
-| Gate simulation, coverage, mutants | pass, ≥ 90%, 26 of 30 and 14 of 20 | pass; 99.6% lines, 98.6% branches; 50 of 50 | route-11, sign-off; CI |
+| Verdict of the release 1.2.1 configuration | SIGNOFF PASS, `frozen` included, every own check passing | SIGNOFF PASS, 30 passed; every own check passing, `coupling` among them | route-12 |
+| Coupling between the `clk` and `ring_clk` trees | at most release 1.1's (1.66 fF) | 0.82 fF (release 1.2: 3.96 fF) | route-12, own check `coupling` |
+| `clk` pin capacitance of the timing models | within 1% of release 1.1's 17.22 fF (slow) and 17.68 fF (fast) | 17.26 and 17.72 fF (+0.23%) | route-12, own check `coupling` |
+| Equivalence and RTL comparison | ECO'd netlist against the synthesized patched RTL | pass (208 of 28,400 RTL compare points on random cycles) | route-12, sign-off |
+| Cells moved, cells removed | 0 | 0 and 0 (and none resized) | route-12, `frozen` |
+| Cells added | what the change needs, its buffers and hold cells | 176: 160 by the ECO (128 XNORs, 10 scan flip-flops, 8 buffers, 14 gates), 2 buffers and 14 hold cells by the post-route stage | route-12, `runs/route-12.rst` |
+| Nets routed again | at most 641 (1% of 64,187) | 427 (0.67%) | route-12, `frozen` |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +27.4 ps, every mode and corner | route-12, sign-off |
+| Hold at FF, every mode | ≥ +6 ps | +9.7 ps, `func` and `shift` | route-12, sign-off |
+| Hold cells | ≤ 3,000 | 2,591 (262.6 um²) | route-12, `check_hold_cells.tcl` |
+| Standard-cell area | ≤ 9,400 um² | 9,325.8 um² | route-12, sign-off |
+| Power on the workload | below 77.0 mW | 75.96 mW: clock tree 7.45, registers 10.74, logic 11.82, SRAMs 45.95 (an estimate) | route-12, sign-off |
+| Static IR drop | ≤ 3% per rail | 1.35% on the worse rail (an estimate: SRAMs at their stated full-rate power) | route-12, sign-off |
+| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-12, sign-off |
+| Gate simulation, coverage | pass, ≥ 90% | pass; 99.6% lines, 99.3% branches | route-12, sign-off; CI |
+| Mutants | 26 of 30 and 14 of 20 | 50 of 50 in the default draw, and in the draws of seeds 2 and 3, on both releases' benches | route-12, sign-off; `runs/route-12.rst` |
 | Throughput, workload tile (6,144 edges) | ≤ 6,200 cycles between `tile_done` | 6,156 cycles, at tone 0 and tone 1 | bench, runs `workload` and `tone_workload` |
 | Passthrough latency | exactly 2 cycles | 2 cycles | same runs |
 | Edge-bin read to tile-buffer write | ≤ 11 cycles | 11 cycles: the XOR sits before the word register, and no stage is added | `handoff/latency_record.csv`, RTL assertion |
-| Hand-off LEF | equal to release 1.1's | equal, byte for byte | route-11, `rebuilt` |
-| Timing models | rebuilt, never optimistic | `handoff/release-1.2/`; all 4,398 arcs 0.005 to 0.015 ps on the safe side of STA | route-11, own check `liberty` |
-| ECO stage time | measured from the start database | 35 minutes from the start database to the finished ECO'd database (ECO 17.0, post-route stage 15.2, finish 3.0), against 93 minutes for the full build, at 12 threads on a 15-core machine | route-11 |
-| Cells | about 52,000 planned | 59,586 synthesized for the patched RTL (the specification plans about 59,000); 63,950 routed | route-11 |
-| Outline | 2:1, long side west–east | 226.80 x 113.40 um, unchanged | route-11, `frozen` |
-| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-11, `check_floorplan.tcl` |
-| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,950 cells) | route-11 |
-| Largest functional fanout | ≤ 24 sinks | 24 | route-11 |
-| Replicas | listed in the clone record, ≤ 24 sinks a copy | 7 groups, the 8 tone copies at 16 sinks each | route-11, `clones` |
-| Scan shift | every chain flushes | 9,136 flip-flops in 8 chains, lengths equal to the ECO's chain list | route-11, `scan_shift` |
-| Port budgets | fill 425, tile 470, fmt 510/470, pass 375 ps, ring 4 ns | met | route-11, sign-off |
-| Clock port skew, `clk` | ≤ 47 ps over the port registers | 25.0 ps at SS | route-11, sign-off |
+| Hand-off LEF | equal to release 1.1's | equal, byte for byte | route-12, `rebuilt` |
+| Timing models | rebuilt, never optimistic | `handoff/release-1.2.1/`; all 4,398 arcs 0.005 to 0.015 ps on the safe side of STA | route-12, own check `liberty` |
+| ECO stage time | measured from the start database | 44 minutes from the patched synthesis to the finished ECO'd database (ECO 18.8, post-route stage 20.0, finish 4.9), against 97 minutes for the full build, at 12 threads on a 15-core machine | route-12 |
+| Cells | about 52,000 planned | 59,586 synthesized for the patched RTL (the specification plans about 59,000); 63,948 routed | route-12 |
+| Outline | 2:1, long side west–east | 226.80 x 113.40 um, unchanged | route-12, `frozen` |
+| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-12, `check_floorplan.tcl` |
+| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,948 cells) | route-12 |
+| Largest functional fanout | ≤ 24 sinks | 24 | route-12 |
+| Replicas | listed in the clone record, ≤ 24 sinks a copy | 7 groups, the 8 tone copies at 16 sinks each | route-12, `clones` |
+| Scan shift | every chain flushes | 9,136 flip-flops in 8 chains, lengths equal to the ECO's chain list | route-12, `scan_shift` |
+| Port budgets | fill 425, tile 470, fmt 510/470, pass 375 ps, ring 4 ns | met | route-12, sign-off |
+| Clock port skew, `clk` | ≤ 47 ps over the port registers | 24.2 ps at SS | route-12, sign-off |
 
 Figures that rest on the SRAM macros' typical-only timing and power are
 estimates.
@@ -120,15 +130,21 @@ Closed:
   its configuration (`signoff/rast_tone.toml`) and one clean `make signoff`
   (route-11) that read SIGNOFF PASS for it with every own check passing
   (`runs/tone-eco.rst`, `runs/route-11.rst`).
+- Release 1.2.1: the ECO routes with the clock tree's spacing rules, the own
+  check `coupling` holds the coupling between the clock trees and the models'
+  clock pins to release 1.1's (`scripts/clock_nets.tcl`,
+  `scripts/clock_coupling.py`, `scripts/clock_wire_diff.tcl`), the bench
+  catches every survivor of the mutant draws of seeds 2 and 3, and one clean
+  `make signoff` (route-12) read SIGNOFF PASS for releases 1.1 and 1.2.1 with
+  every own check passing (`runs/eco-9.rst`, `runs/route-12.rst`).
 
 Open, and known weaknesses:
-- The release 1.2 ECO routes the clock leaves that its flip-flops join again
-  without the tree's double-spacing rule. One of them, the `ring_clk` leaf of
-  the shadow bit, now runs beside the `clk` root net and couples 2.56 fF to
-  it, which raised the `clk` pin's capacitance in the release 1.2 models from
-  17.22 to 19.21 fF. Timing includes the coupling and passes; crosstalk
-  between the two clocks was not analysed. Keeping the rule on the clock nets
-  that the ECO routes again was not run.
+- The post-route stage is release 1.1's script and takes every clock tree
+  rule off before its routing, so the 12 clock nets that its router moves
+  after the release 1.2.1 ECO (by at most 4.8 um, route-12) are routed
+  without one. The shadow bit's `ring_clk` leaf still runs beside the `clk`
+  root for 4.5 um, three M4 tracks from it (0.27 fF). Crosstalk between the
+  two clocks is not analysed; the targets are on capacitance.
 - The scan chains are stitched by clock leaf, and the 679 links that cross
   from one leaf to another (route-6's count, `runs/hold-1.rst`) take a delay
   cell each. Ordering the leaves by clock arrival, so that no link starts from
@@ -136,25 +152,25 @@ Open, and known weaknesses:
   chains across the die and was not tried.
 - The post-route stage routes its few delay cells only with the clock tree's
   spacing rule taken off the clock nets, whose wires keep the spacing that
-  the full routing gave them. The release 1.2 ECO routes its 160 cells the
-  same way (332 nets, six passes to no violation, `runs/tone-eco.rst`).
-- The release 1.2 ECO stitches each new flip-flop ahead of the nearest
+  the full routing gave them. The release 1.2.1 ECO gives the clock nets that
+  it routes again the tree's rule and the two clock port nets its spacing on
+  M4 to M7 (332 nets, seven passes to no violation, `runs/eco-9.rst`).
+- The release 1.2.1 ECO stitches each new flip-flop ahead of the nearest
   register of a chain of its clock, on a clock leaf that is not that
-  register's, so the post-route stage adds 16 hold buffers on those scan
+  register's, so the post-route stage adds 14 hold buffers on those scan
   links. The active tone's output reaches the inverter placed among the word
   registers through two buffers that the same stage adds.
-- Release 1.2's timing models are held to STA on the ECO's database by
+- Release 1.2.1's timing models are held to STA on the ECO's database by
   `scripts/liberty_compare.tcl` (own check `liberty`); signoff's `rebuilt`
-  check of release 1.2 compares only the LEF abstract, with release 1.1's.
+  check of release 1.2.1 compares only the LEF abstract, with release 1.1's.
 - Mutants: in the default draw no mutant falls in the tone logic; the tone
   runs were instead seen failing on seven broken copies of the patched RTL
-  (`runs/tone-eco.rst`, Bench), which are not kept. A draw with `--seed 2` catches
-  25 of 30 on release 1.1's bench and on release 1.2's alike; its six
-  survivors lie in release 1.1 logic (the ring reset synchronizer, a fill
-  full flag, a formatter read condition and three in the walker) and have no
-  test yet.
-- signoff's RTL comparison rests 199 of 28,370 compare points (lane stage
-  registers and profile coverage bits) on 20,000 random cycles rather than a proof, and
+  (`runs/tone-eco.rst`, Bench), which are not kept. A few mutants are caught
+  as hung runs rather than failing ones, and which depends on the machine's
+  load (`runs/route-12.rst`).
+- signoff's RTL comparison rests 199 of 28,370 compare points (208 of 28,400
+  in release 1.2.1; lane stage registers and profile coverage bits) on 20,000
+  random cycles rather than a proof, and
   equivalence and RTL comparison hold `scan_en` and `test_mode` at 0. The own
   check `scan_shift` shifts a pattern through every chain of the routed
   netlist; capture in test mode is not simulated.
@@ -171,19 +187,19 @@ applicable).
 
 | File | Contents | Built by |
 |---|---|---|
-| `handoff/rast.lef` | LEF abstract of the routed block, releases 1.1 and 1.2 | `make views` |
+| `handoff/rast.lef` | LEF abstract of the routed block, releases 1.1 and 1.2.1 | `make views` |
 | `handoff/rast_slow.lib`, `handoff/rast_fast.lib` | release 1.1's timing models at SS and FF, each written in a run of its own | `make views` |
-| `handoff/release-1.2/rast_slow.lib`, `rast_fast.lib` | release 1.2's timing models, from route-11 | `make tone-views` |
-| `handoff/rast_pin_order.csv` | west and east edge pins in order, releases 1.1 and 1.2 | `make handoff/rast_pin_order.csv` |
+| `handoff/release-1.2.1/rast_slow.lib`, `rast_fast.lib` | release 1.2.1's timing models, from route-12 | `make tone-views` |
+| `handoff/rast_pin_order.csv` | west and east edge pins in order, releases 1.1 and 1.2.1 | `make handoff/rast_pin_order.csv` |
 | `handoff/clone_record.csv` | each register copied to cut its fanout, release 1.1 | `make clone-record` |
-| `handoff/release-1.2/clone_record.csv` | the same with the tone copies, from route-11's final database | `make tone-clone-record` |
-| `handoff/latency_record.csv` | measured latencies, releases 1.1 and 1.2 | `make latency-record` |
+| `handoff/release-1.2.1/clone_record.csv` | the same with the tone copies, from route-12's final database | `make tone-clone-record` |
+| `handoff/latency_record.csv` | measured latencies, releases 1.1 and 1.2.1 | `make latency-record` |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, scan, passthrough, drop, Liberty comparison | `make integration-figures` for its figures |
 
 `make views` also writes the GDS, the netlist, the SPEF and the constraints
 of both modes under `build/`, and `make tone-views` the same of release 1.2
 under `build/tone/`. signoff holds the committed LEF and release 1.1's Liberty
-equal to the rebuilt ones (`rebuilt`), release 1.2's configuration holds its
+equal to the rebuilt ones (`rebuilt`), release 1.2.1's configuration holds its
 rebuilt LEF equal to release 1.1's, and CI holds the committed LEF to the pin
 rules and the pin order (`scripts/check_pins.py`).
 
@@ -198,10 +214,10 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `make ci` | the test command (`scripts/ci.sh`), below |
 | `make sim` | the bench runs on the RTL, through `signoff run --only design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs change |
-| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks; then the release 1.2 ECO on that database, its views, and `signoff run signoff/rast_tone.toml` whole with its own checks (184 minutes at 12 threads on a 15-core, 47 GB machine, route-11: 93 to release 1.1's GDS, 22 for its views and sign-off, 49 for the ECO through release 1.2's views, 20 for its sign-off) |
-| `make eco-copy` | the release 1.2 copy of the RTL and testbench in `build/eco`, with the patches of `eco/` applied |
-| `make tone` | the release 1.2 ECO and its finish in `build/tone`, from release 1.1's routed database |
-| `make tone-views`, `make tone-clone-record` | the release 1.2 timing models and clone record in `handoff/release-1.2/` |
+| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks; then the release 1.2.1 ECO on that database, its views, and `signoff run signoff/rast_tone.toml` whole with its own checks (203 minutes at 12 threads on a 15-core, 47 GB machine, route-12: 97 to release 1.1's GDS, 20 for its views and sign-off, 64 for the ECO through release 1.2.1's views, 23 for its sign-off) |
+| `make eco-copy` | the release 1.2.1 copy of the RTL and testbench in `build/eco`, with the patches of `eco/` applied |
+| `make tone` | the release 1.2.1 ECO and its finish in `build/tone`, from release 1.1's routed database |
+| `make tone-views`, `make tone-clone-record` | the release 1.2.1 timing models and clone record in `handoff/release-1.2.1/` |
 | `make views` | the hand-off views of the final layout |
 | `make integration-figures` | clock latency and skew, and the Liberty models against STA, on the routed database |
 | `make latency-record`, `make clone-record` | the hand-off records |
@@ -210,6 +226,10 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `python3 model/check_model.py` | the model's self-checks |
 | `scripts/gds_compare.py A.gds B.gds` | two GDS streams compared record by record, time stamps apart |
 | `scripts/eco_picture.py FINAL.def OUT.png PATTERN...` | a picture of the placed cells with those that match marked |
+| `scripts/wire_picture.py FINAL.def OUT.png X0 Y0 X1 Y1 NET...` | a picture of the routed wires in a window, the nets named in colour |
+| `scripts/clock_nets.tcl DESIGN.odb OUT.csv` | the nets of the `clk` and `ring_clk` trees, with sinks, rule and wire length |
+| `scripts/clock_coupling.py DESIGN.spef NETS.csv` | the coupling between the two clock trees and their largest pairs, and with limits the own check `coupling` |
+| `scripts/clock_wire_diff.tcl BEFORE.odb AFTER.odb OUT.csv` | the clock nets whose wires differ between two databases |
 
 `make ci` runs two groups side by side, each with half the cores. A clean run
 of commit 2b65781 from an empty home folder with 3 cores, beside the sign-off
@@ -224,7 +244,7 @@ release 1.1's 12 steps took 691 s (commit 193056b).
 | function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 1 |
 | function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 61 |
 | function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 1 |
-| function | `eco_copy` | the release 1.2 copy of the RTL and testbench (`make eco-copy`) | 0 |
+| function | `eco_copy` | the release 1.2.1 copy of the RTL and testbench (`make eco-copy`) | 0 |
 | function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 555 |
 | function | `tone_xcheck` | the four-state simulation of the patched RTL | 0 |
 | flow | `place` | synthesis, floorplan and placement (`make place`) | 942 |
@@ -236,6 +256,7 @@ release 1.1's 12 steps took 691 s (commit 193056b).
 | flow | `vt` | the SLVT share | 1 |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table). The
-figures above come from route-11 at commit 2b65781, whose record is
-`runs/route-11.rst` (the ECO's runs are in `runs/tone-eco.rst`), and
-`runs/signoff.csv` holds the sign-off figures of both configurations.
+figures above come from route-12 at commit 1d3a0e9, whose record is
+`runs/route-12.rst` (the ECO's runs are in `runs/tone-eco.rst` and
+`runs/eco-9.rst`), and `runs/signoff.csv` holds the sign-off figures of both
+configurations.
