@@ -15,7 +15,7 @@ ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 The routed layout of route-12, the sign-off run of release 1.2.1: release
 1.1's layout with the tone ECO.
 
-Release 1.2.1 (the commit that adds this paragraph, sign-off run route-12 at commit 1d3a0e9) adds a
+Release 1.2.1 (commit d86bddf, sign-off run route-12 at commit 1d3a0e9) adds a
 `tone` bit that inverts every gray value for negative-tone resist, as a
 functional ECO on release 1.1's routed layout: 160 named cells placed in free
 sites and 16 cells of the post-route hold stage, with no placed cell moved or
