@@ -92,9 +92,11 @@ FAIL line.
    * - release commit
      - d86bddf, which adds this note. After 1d3a0e9 only the documents,
        ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
-       wrote), ``scripts/wire_picture.py`` (the records' wire pictures) and
-       the views and clone record in ``handoff/release-1.2.1/`` changed; no
-       file that the flow or signoff reads changed
+       wrote), ``scripts/wire_picture.py`` (the records' wire pictures), the
+       views and clone record in ``handoff/release-1.2.1/``, and the latency
+       record, written again from the new bench with the same latencies
+       over more samples (``scripts/latency_record.py``, CI step
+       ``latency``); no file that the flow or signoff reads changed
 
 Figures of release 1.2.1 in route-12: setup slack +27.4 ps and hold slack
 +9.7 ps over both modes and all corners at 941 ps, static drop 1.35% on the

@@ -243,7 +243,7 @@ def build_rows(events, figures, runs, bench, tool):
         "walker issues a group's last token (an empty token has no edge-bank read)",
         "tile-buffer SRAM samples the write of that group's word", "clk", "cycles", "at most 11", label,
         "%s (%d with an edge-bank read)" % (group_count(chosen), reads), checked(chosen),
-        "%s: the %s tiles of case config and the %s tiles at the walker limits"
+        "%s: the %s tiles of case config and the %s tiles that the bench builds for the walker limits and the range table"
         % (run_text(config), words([config_info["tiles"]]), words([limits])))
 
     label = "edge read to tile-buffer write, every run"
