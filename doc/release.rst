@@ -42,7 +42,7 @@ since a tag does not travel with a branch that is handed over.
        database: 160 cells by name and 18 of hold repair, none moved or removed, 402 nets
        routed again; hold +11.0 ps, 2,593 hold cells, 9,326.0 um², 75.96 mW
    * - 1.2.1
-     - d86bddf
+     - 617e361
      - route-12, a clean checkout of 1d3a0e9
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
      - release 1.2's function; the ECO routes with the clock tree's spacing
@@ -90,7 +90,7 @@ FAIL line.
        database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
        holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
    * - release commit
-     - d86bddf, which adds this note. After 1d3a0e9 only the documents,
+     - 617e361; this note came with d86bddf. After 1d3a0e9 only the documents,
        ``runs/`` (with ``runs/signoff.csv``, which the run's ``--record``
        wrote), ``scripts/wire_picture.py`` (the records' wire pictures), the
        views and clone record in ``handoff/release-1.2.1/``, and the latency

@@ -15,7 +15,7 @@ ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 The routed layout of route-12, the sign-off run of release 1.2.1: release
 1.1's layout with the tone ECO.
 
-Release 1.2.1 (commit d86bddf, sign-off run route-12 at commit 1d3a0e9) adds a
+Release 1.2.1 (commit 617e361, sign-off run route-12 at commit 1d3a0e9) adds a
 `tone` bit that inverts every gray value for negative-tone resist, as a
 functional ECO on release 1.1's routed layout: 160 named cells placed in free
 sites and 16 cells of the post-route hold stage, with no placed cell moved or
@@ -232,28 +232,27 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `scripts/clock_wire_diff.tcl BEFORE.odb AFTER.odb OUT.csv` | the clock nets whose wires differ between two databases |
 
 `make ci` runs two groups side by side, each with half the cores. A clean run
-of commit 2b65781 from an empty home folder with 3 cores, beside the sign-off
-run route-11, took 20 minutes (1,191 s), every one of its 15 steps passing;
-the table gives its step times. On all 15 cores with nothing else running,
-release 1.1's 12 steps took 691 s (commit 193056b).
+of commit 617e361 from an empty home folder on this 15-core machine, with
+nothing else running, took 18 minutes (1,057 s), every one of its 15 steps
+passing; the table gives its step times.
 
 | Group | Step | What it checks | Seconds |
 |---|---|---|---|
-| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 572 |
-| function | `model` | the reference model's self-checks | 1 |
-| function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 1 |
-| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 61 |
+| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 154 |
+| function | `model` | the reference model's self-checks | 2 |
+| function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 0 |
+| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 94 |
 | function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 1 |
 | function | `eco_copy` | the release 1.2.1 copy of the RTL and testbench (`make eco-copy`) | 0 |
-| function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 555 |
-| function | `tone_xcheck` | the four-state simulation of the patched RTL | 0 |
-| flow | `place` | synthesis, floorplan and placement (`make place`) | 942 |
-| flow | `early` | `signoff run --early` on the placed database | 120 |
-| flow | `floorplan` | the floorplan targets (`scripts/check_floorplan.tcl`) | 2 |
+| function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 152 |
+| function | `tone_xcheck` | the four-state simulation of the patched RTL | 1 |
+| flow | `place` | synthesis, floorplan and placement (`make place`) | 987 |
+| flow | `early` | `signoff run --early` on the placed database | 61 |
+| flow | `floorplan` | the floorplan targets (`scripts/check_floorplan.tcl`) | 3 |
 | flow | `fanout` | the largest functional fanout | 3 |
-| flow | `clones` | the clone check on the placed database, and its bad cases | 1 |
+| flow | `clones` | the clone check on the placed database, and its bad cases | 2 |
 | flow | `netlist` | the placed netlist written | 1 |
-| flow | `vt` | the SLVT share | 1 |
+| flow | `vt` | the SLVT share | 0 |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table). The
 figures above come from route-12 at commit 1d3a0e9, whose record is
