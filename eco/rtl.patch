@@ -62,7 +62,15 @@
    output logic                commit_wait,
    output logic                core_ack,
    output logic [3:0]          status,
-@@ -79,11 +81,13 @@
+@@ -38,6 +40,7 @@
+   logic        start_overrun;
+   logic        format_error;
+   logic        core_in_reset;
++  logic        rst_delayed;
+   logic [15:0] tile_count;
+ 
+   // commit handshake
+@@ -79,11 +82,13 @@
        cfg_corr <= '0;
        cfg_radius <= RADIUS_W'(RADIUS_DEFAULT);
        cfg_enable <= 1'b1;
@@ -76,6 +84,25 @@
        clear_status_copy <= ring_clear_status;
      end
    end
+@@ -145,10 +150,15 @@
+   end
+ 
+   // registered so that the ring samples one changing bit, never a decoding glitch
++  // The Gray count holds through a core reset and clears one cycle after it, so the ring
++  // still receives a count that changed just before the reset. It takes the count once more
++  // in the first reset cycle, which is when the last counted tile_done arrives.
+   always_ff @(posedge clk) begin
+-    if (rst) begin
+-      tile_count_gray <= '0;
+-    end else begin
++    rst_delayed <= rst;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_delayed) begin
+       tile_count_gray <= tile_count ^ (tile_count >> 1);
+     end
+   end
 --- a/rtl/rast_ring.sv
 +++ b/rtl/rast_ring.sv
 @@ -15,6 +15,7 @@
@@ -86,7 +113,7 @@
  
    input  logic                core_ack,
    input  logic [3:0]          status,
-@@ -53,6 +54,7 @@
+@@ -53,12 +54,14 @@
    logic [RADIUS_W-1:0] shadow_radius;
    logic                shadow_enable;
    logic                shadow_clear_status;
@@ -94,7 +121,14 @@
    logic                commit_request;
  
    logic        ack_sync;
-@@ -112,6 +114,7 @@
+   logic [3:0]  status_sync;
+   logic [15:0] count_sync;
+   logic [15:0] count_previous;
++  logic        count_hold;
+   logic [15:0] count_copy;
+   logic [15:0] count_binary;
+ 
+@@ -112,6 +115,7 @@
      if (write_accept && select_control) begin
        shadow_enable <= write_data[0];
        shadow_clear_status <= write_data[1];
@@ -102,7 +136,7 @@
      end
    end
  
-@@ -119,6 +122,7 @@
+@@ -119,6 +123,7 @@
    assign ring_radius = shadow_radius;
    assign ring_enable = shadow_enable;
    assign ring_clear_status = shadow_clear_status;
@@ -110,7 +144,36 @@
  
    // commit request
    always_ff @(posedge ring_clk) begin
-@@ -189,7 +193,7 @@
+@@ -159,16 +164,25 @@
+   );
+ 
+   // tile count copy
+-  // a core reset moves several count bits at once, so the copy holds while the core is in reset
+-  // and takes a sample only when two successive samples agree
++  // The end of a core reset moves several count bits at once, so the copy takes a sample only
++  // when two successive samples agree. After a ring reset it holds 0 until the core is seen
++  // out of reset, because the core's count is unknown until its power-up reset ends.
+   always_ff @(posedge ring_clk) begin
+     count_previous <= count_sync;
+   end
+ 
+   always_ff @(posedge ring_clk) begin
+     if (ring_rst) begin
++      count_hold <= 1'b1;
++    end else if (!status_sync[3]) begin
++      count_hold <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge ring_clk) begin
++    if (ring_rst) begin
+       count_copy <= '0;
+-    end else if (!status_sync[3] && count_sync == count_previous) begin
++    end else if (!count_hold && count_sync == count_previous) begin
+       count_copy <= count_sync;
+     end
+   end
+@@ -189,7 +203,7 @@
      end else if (select_radius) begin
        read_value[RADIUS_W-1:0] = shadow_radius;
      end else if (select_control) begin
