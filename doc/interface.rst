@@ -81,7 +81,7 @@ mode. Timing budgets are in the specification (section Constraints).
      - 1
      - clk
      - north
-     - one-cycle request to render the next bin set
+     - request to render the next bin set
    * - ``tile_done``
      - out
      - 1
@@ -178,9 +178,9 @@ which both signals are high. ``fill_ready`` and ``fmt_valid`` are driven from
 registers, so a sender sees them one cycle after the state that decided them.
 ``fmt_valid`` stays high and ``fmt_data`` and ``fmt_last`` stay unchanged
 until the beat is taken. While ``fmt_ready`` stays high, the beats of a tile
-leave in consecutive cycles. After ``fmt_ready`` has been low, ``fmt_valid``
-may stay low for up to three cycles after it rises again. ``fill_valid`` may rise and fall freely, and
-``fill_ready`` may fall while ``fill_valid`` is low.
+leave in consecutive cycles. After ``fmt_ready`` has been low, the held beat
+is taken at the first edge at which ``fmt_ready`` is high again, and
+``fmt_valid`` may then be low at the next three edges.
 
 Records
 -------
@@ -256,9 +256,10 @@ Number formats
 
 Pixel ``p`` of a row (column 0 to 63, west to east) has its centre at
 ``x = 8p − 252`` and pixel row ``q`` (0 to 63, north to south) at
-``y = 8q − 252``, in eighths of a pixel. Lane ``l`` adds its beamlet
-correction ``dx[l]``, ``dy[l]`` (signed 3 bits, −4 to 3) to every pixel that it
-computes, so corrected coordinates lie in −256 to 255.
+``y = 8q − 252``, in eighths of a pixel. Pixel ``l`` of a group (section Tile
+buffer word and formatter beats) takes the beamlet correction ``dx[l]``,
+``dy[l]`` (signed 3 bits, −4 to 3), also when 8 lanes compute the group in two
+passes. Corrected coordinates therefore lie in −256 to 255.
 
 The edge value ``d = a·x + b·y + c`` is exact in 23 bits. It is a distance in
 blur widths with ``DIST_FRAC`` fraction bits, positive outside the half-plane.
@@ -297,6 +298,9 @@ The formatter port sends each tile as 512 beats. Beat ``2g`` is bits 63:0 of
 word ``g`` (lanes 0 to 7) and beat ``2g + 1`` is bits 127:64 (lanes 8 to 15).
 ``fmt_last`` is high on beat 511 only. Tiles are sent in the order of their
 ``tile_done`` pulses, and the beats of two tiles never interleave.
+``fmt_valid`` rises for the first beat of a tile at most four edges after the
+edge at which ``tile_done`` rises, or at most five edges after the edge that
+takes beat 511 of the previous tile if that is later.
 
 Tone
 ----
@@ -333,23 +337,29 @@ and feature count ``F`` are the numbers of each kind written.
 
 Words beyond 256 edge records or 128 feature records are taken and dropped,
 and set the sticky ``fill_overflow`` flag. A word with ``fill_last`` completes
-the set even when it is itself dropped. A set may be empty. Every word is a
-record, so a single dropped word cannot make an empty set, and an empty set is
-not possible at the port. A set of only edges renders as empty groups.
+the set even when it is itself dropped. Every set holds at least its word
+with ``fill_last``. A set with no edge records or no feature records renders as
+empty groups.
 
 ``fill_ready`` falls in the cycle after a word with ``fill_last`` is taken, so
 the sender may have one more word taken at the next edge. That word belongs
 to the next bin set and is held in the fill unit until the back bank is
 free again. ``fill_ready`` stays low while the back bank holds a complete set,
-and rises one cycle after the set has moved to the front at a tile begin.
+and rises at the second edge after the begin at which the set moves to the
+front. From an idle block whose back bank holds a complete set, with
+``enable`` at 1 and no commit waiting, the begin is the second edge after the
+edge that samples ``tile_start``. At all other times after the core reset has
+ended, ``fill_ready`` is high, whatever ``fill_valid``. ``fill_valid`` may rise
+and fall freely.
 
 Tile sequencing
 ---------------
 
-``tile_start`` is a one-cycle request. The block holds up to two requests
-pending. A request that arrives while two are pending is dropped and sets the
-sticky ``start_overrun`` flag. A sequencer may keep at most two starts
-outstanding without their ``tile_done``, and never loses one that way.
+Each edge at which ``tile_start`` is sampled high is one request, also at
+adjacent edges. The block holds up to two requests pending. A request that
+arrives while two are pending is dropped and sets the sticky
+``start_overrun`` flag. A sequencer may keep at most two starts outstanding
+without their ``tile_done``, and never loses one that way.
 
 A tile begins at an edge at which a request is pending, the back bank holds a
 complete set, the previous tile has made its last edge read, the ``enable``
@@ -365,13 +375,15 @@ formatter port then sends the tile. A tile buffer is free again once beat
 511 of its tile has been taken. The walk of the next tile may begin while the
 last words of a tile are in the pipeline.
 
-A tile of ``E`` issued edges and ``F`` features takes about
-``E + 10 + max(0, F + f0 − e0)`` cycles from its begin to ``tile_done``, with
-``f0`` features and ``e0`` edges in group 0. Groups that no feature touches
-issue one cycle each. In a sustained stream the walker latches the next tile's
-radius and starts building its range table once every group of the current
-tile has been selected, so part of that build is hidden behind the current
-tile's last edges.
+A tile of ``E`` issued edges and ``F`` features takes at most
+``E + F + f0 + 22`` cycles from its begin to ``tile_done``, with ``f0``
+features in group 0. When group 0's features, with their ``e0`` edges, come
+first in index order, it takes about ``E + 22 + max(0, F + f0 − e0)``. With 8
+lanes ``E`` counts both passes. Groups that no feature touches issue one
+cycle each. In a sustained stream the walker latches the next tile's radius
+and starts building its range table once every group of the current tile has
+been selected, so part of that build is hidden behind the current tile's last
+edges.
 
 Walker rules
 ------------
@@ -470,8 +482,8 @@ name.
    * - 0x12
      - ``commit``
      - 0 ``busy``
-     - write 1 to commit, read busy
-     - busy from the commit until its handshake has ended
+     - write, read
+     - a write with bit 0 at 1 commits the shadow registers, and ``busy`` reads 1 from the commit until its handshake has ended
    * - 0x13
      - ``status``
      - 0 ``fill_overflow``, 1 ``start_overrun``, 2 ``format_error``, 3 ``core_in_reset``
@@ -485,22 +497,35 @@ name.
 
 A shadow register is written by the ring and copied to the core only by a
 commit. A write to a shadow register or to ``commit`` is refused while
-``busy`` is 1. A write of 0 to ``commit`` is taken and does nothing. Writes to
-read-only or unmapped addresses are refused. Reads of unmapped addresses
-return 0.
+``busy`` is 1. A write to ``commit`` with bit 0 clear is taken and does
+nothing, and bits 15:1 are ignored. Writes to read-only or unmapped addresses
+are refused. Reads of unmapped addresses return 0.
 
 The core applies a commit when no tile is begun or in the pipeline. It then
 copies every shadow register into the active configuration and, if
 ``clear_status`` is 1, clears the sticky flags. While a commit waits, no tile
-begins. ``busy`` falls a few ring cycles after the core has applied it, so
-software reads ``commit`` until it returns 0.
+begins. ``busy`` falls at most eight ring cycles after the core has applied
+it, so software reads ``commit`` until it returns 0.
 
-The status flags and the tile count reach the ring through synchronizers, so a
-read sees them a few ring cycles late. The ring side takes a new value of the
-count only while the synchronized ``core_in_reset`` is low and two successive
-samples of the Gray count agree. A read during a core reset therefore returns
-the count from before the reset. After the reset a read returns 0, once the end
-of the reset has passed the synchronizers, until a tile completes.
+The status flags and the tile count reach the ring through synchronizers. A
+read returns a flag as it was at most three ring cycles, and the count as it
+was at most five ring cycles, before the edge that samples the read.
+
+Around resets, ``tile_count`` reads as follows in release 1.2.1, with the
+edges ``A`` and ``B`` of section Resets:
+
+- A read during a core reset returns the number of ``tile_done`` pulses up
+  to edge ``A + 1`` of the core reset, at which the port registers drop
+  ``tile_done``. Reads in the first five ring cycles of the reset may return
+  an older count, by the lateness above.
+- When the core reset ends, the count returns to 0, and reads return 0 after
+  the same lateness until a tile completes.
+- At power-up, with both resets asserted, reads during the core reset return
+  0.
+- When a ring reset overlaps a core reset, a read during the core reset
+  returns 0 or the count from before it.
+- After a ring reset alone, a read sampled at edge ``B + 2`` of the ring reset
+  returns 0. Later reads return the count with the lateness above.
 
 Resets
 ------
@@ -522,8 +547,8 @@ Core reset, ``rst_n`` low:
   ``A + 2``. No transfer takes place at a later edge until the reset ends.
 - Both bin banks become empty, any held word is dropped, pending requests are
   dropped, both tile buffers become free, the tile in progress and any tile
-  not yet fully sent are abandoned, the sticky flags are cleared and
-  ``tile_count`` returns to 0.
+  not yet fully sent are abandoned, and the sticky flags are cleared.
+  ``tile_count`` reads as given in section Ring registers.
 - The active configuration returns to its defaults (corrections 0, radius 64,
   enable 1, tone 0). Software commits again after a core reset.
 - The ring node, the shadow registers and a commit in progress are not
@@ -542,11 +567,12 @@ Ring reset, ``ring_rst_n`` low:
   from edge ``A + 1`` up to edge ``B + 1`` is dropped, and ``ring_out_valid``
   is low from edge ``A + 2`` until a packet sampled at edge ``B + 2`` or later
   leaves.
-- The node and a commit in progress are cleared. The shadow registers keep
-  their values. The core is not affected. A commit that the core has applied
-  keeps its values there, and one that is still waiting in the core is
-  withdrawn when the core sees the request fall, unless the core applies it in
-  the same cycle.
+- The node and a commit in progress are cleared. ``busy`` may read 1 for up
+  to eight ring cycles after the reset ends, until the core has dropped its
+  acknowledge. ``tile_count`` reads as given in section Ring registers. The
+  shadow registers keep their values. The core is not affected. A commit that the core has applied keeps its values there, and
+  one that is still waiting in the core is withdrawn when the core sees the
+  request fall, unless the core applies it in the same cycle.
 
 A testbench can rely on edges ``A`` and ``B`` lying at the second or third
 edge after the pin changes, so a packet or request sent at the first edge

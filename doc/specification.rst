@@ -250,10 +250,12 @@ comes with release 1.2.
 
 Each copy is listed in the clone record with its reason.
 
-A tile of ``E`` issued edges and ``F`` features takes about
-``E + 10 + max(0, F + f0 − e0)`` cycles in a sustained stream, where group 0
-selects ``f0`` features and issues ``e0`` edges. The build runs ahead of the
-walk because both go in index order, and only group 0 waits for it. With one
+The time of a tile from its begin to ``tile_done`` is bounded in the
+interface manual (section Tile sequencing). The build runs ahead of the walk
+because both go in index order. Group 0 closes only when the build is
+complete, and each of its features issues only after the build has written
+its entry, so group 0's edges overlap the build only as far as its features
+come early in index order. Later groups find the table complete. With one
 range table, a tile of many small features pays up to about 120 cycles. A
 second table would hide the build completely for about 3,700 more cells,
 which the cell budget does not carry.
@@ -261,14 +263,16 @@ which the cell budget does not carry.
 The workload tile is built from features of the size that 24 edges per group
 implies. It has 40 features of six edges, each touching about 26 groups, and
 the walker issues exactly 6,144 edges with the default radius. Group 0
-selects 2 features and issues 12 edges. The formula gives
-6,144 + 10 + 30 = 6,184 cycles against the limit of 6,200 at 16 lanes. The
-walker starts the next tile's build as soon as every group of the current
-tile has been selected, and the banks swap at the current tile's last edge
-read, so part of the build is hidden and the workload run measures 6,156. The
-testbench's workload run keeps a start always pending and prints the mean
-interval between successive ``tile_done`` pulses as ``FIGURE tile_cycles``.
-With 8 lanes the edge cycles double.
+selects 2 features and issues 12 edges, and they come early in index order,
+so a tile takes about 6,144 + 22 + (40 + 2 − 12) = 6,196 cycles from its begin
+to ``tile_done``, as the latency record measures. The walker starts the next
+tile's build as soon as every group of the current tile has been selected, and
+the banks swap at the current tile's last edge read, so in a stream part of
+the build is hidden and the workload run measures 6,156 cycles between
+``tile_done`` pulses against the limit of 6,200 at 16 lanes. The testbench's
+workload run keeps a start always pending and prints the mean interval
+between successive ``tile_done`` pulses as ``FIGURE tile_cycles``. With 8
+lanes the edge cycles double.
 
 Tile sequencing
 ===============
@@ -293,8 +297,10 @@ which reads the full buffers in the order in which they completed.
 
 ``pipe_empty`` is high while no buffer is being written, that is while no
 tile is begun or in the pipeline. A committed configuration is applied only
-then, and a waiting commit holds back the next begin. A commit therefore
-costs about 12 cycles once, not for each tile.
+then, and a waiting commit holds back the next begin until the pipeline is
+empty. The next tile's range table build and walk start then follow the apply
+instead of overlapping the current tile. The cost is paid once for each
+commit, not for each tile, and is 42 cycles in a stream of workload tiles.
 
 Tone
 ====
@@ -387,13 +393,15 @@ A core reset alone clears the core's control state. Both bin banks and both
 tile buffers become empty (their state, not their contents), the pending
 requests and the held fill word are dropped, the active configuration returns
 to its defaults, and the sticky flags and the tile counter return to 0. The
+Gray register that the ring samples behaves as in section Status and tile
+count. The
 acknowledge of the configuration handshake keeps its value. The ring node,
 the shadow registers and the passthrough are not affected.
 
 A ring reset alone clears the input sampling, the commit request and the
-ring's copy of the tile count, which is loaded again once the reset ends. The
-shadow registers have no reset and keep
-their values, and the core cannot sample a shadow register while it changes.
+ring's copy of the tile count (section Status and tile count). The shadow
+registers have no reset and keep their values, and the core cannot sample a
+shadow register while it changes.
 A commit that waits in the core is withdrawn with the request. A commit that
 the core has already applied keeps its values.
 
@@ -407,8 +415,8 @@ Configuration handshake
 The configuration crosses from ``ring_clk`` to ``clk`` by a four-phase
 handshake.
 
-1. A write of 1 to ``commit`` sets the ring's request register, and ``busy``
-   reads 1 from then on.
+1. A write to ``commit`` with bit 0 set sets the ring's request register, and
+   ``busy`` reads 1 from then on.
 2. The core samples the request through a two-stage synchronizer. While it is
    high and the acknowledge is low, ``commit_wait`` is high and no tile begins.
 3. At the first edge at which ``commit_wait`` and ``pipe_empty`` are high and
@@ -445,15 +453,23 @@ control and the broadcast, and a set wins over a clear in the same cycle. The
 flags and the core reset level (``core_in_reset``, registered from the port
 reset) reach the ring as levels through two-stage synchronizers.
 
-The tile counter counts ``tile_done`` pulses in binary, and a register holds
-its Gray code. The ring therefore samples a glitch-free value in which one
-bit changes per tile. The ring's copy of the count takes a new sample only
-while the synchronized ``core_in_reset`` is low and two successive synchronized
-samples agree, and it is converted to binary for reads. A core reset moves
-several bits at once. ``core_in_reset`` rises one core cycle before the
-counter is cleared and falls one core cycle after the reset ends, so the ring
-holds its copy over the jump. A read during a core reset returns the count
-from before the reset, and a read after it returns 0 until a tile completes.
+The tile counter counts ``tile_done`` pulses in binary and is cleared by the
+core reset. A register one cycle behind it holds its Gray code, so the ring
+samples a glitch-free value in which one bit changes per completed tile. From
+release 1.2.1 the Gray register takes the count once more in the first cycle
+of the core reset, holds it through the reset, and returns to 0 one cycle
+after the core leaves reset. With the edges ``A`` and ``B`` of the interface
+manual (section Resets), it holds the number of ``tile_done`` pulses up to
+edge ``A + 1`` and reads 0 from edge ``B + 3``.
+
+The ring samples the Gray count through a two-stage synchronizer and loads
+its copy whenever two successive samples agree, whether or not the core is in
+reset. The end of a core reset moves several bits at once, and the copy never
+takes such a jump half-way. After a ring reset the copy holds 0 until the ring
+sees the synchronized ``core_in_reset`` low, because at power-up the core's
+count is unknown until its reset ends. The copy is converted to binary for
+reads. What a read returns, and how late, is given in the interface manual
+(section Ring registers).
 
 Modes
 -----
@@ -900,11 +916,15 @@ The reference model (``model/rast_model.py``) writes each case in
 tile and the final status. The self-checking testbench (``tb/rast_tb.sv``)
 drives the ports from the interface manual alone and compares every
 formatter beat with the model's word. In every run it also checks the
-valid/ready rules of both ports, that ``fmt_valid`` is never low for more than
-three cycles with ``fmt_ready`` high while a finished tile waits, the ring's
-response one ring cycle after each packet, ``pass_out`` two cycles after
-``pass_in``, and the status flags and tile count read over the ring. The runs
-are the plusargs entries of ``design.json``:
+valid/ready rules of both ports, the ring's response one ring cycle after
+each packet, ``pass_out`` two cycles after ``pass_in``, and the status flags
+and tile count read over the ring. It checks that ``fmt_valid`` is low at no
+more than three successive edges with ``fmt_ready`` high once a finished tile
+has waited 16 cycles, counted from its ``tile_done`` or from beat 511 of the
+previous tile, whichever is later. The 16 cycles leave room for the delay of
+a tile's first beat (interface manual, section Tile buffer word and formatter
+beats), which the testbench does not check at its bound. The runs are the
+plusargs entries of ``design.json``:
 
 .. list-table::
    :header-rows: 1
