@@ -150,21 +150,19 @@ clone-record: $(RESULTS)/3_place.odb
 ECO_COPY = build/eco
 TONE_HOME = build/tone
 TONE_RESULTS = $(TONE_HOME)/results/asap7/rast/base
-TONE_VIEWS = $(TONE_RESULTS)/views
 TONE_RTL = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,rtl/rast_pkg.sv $(filter-out rtl/rast_pkg.sv,$(sort $(RTL))))
 ORFS_TONE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(TONE_HOME) NUM_CORES=$(NUM_CORES)
 
 STAMP_eco_copy = $(RTL) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch scripts/eco_copy.sh
 STAMP_tone_synth = $(STAMP_synth)
-STAMP_tone_eco = flow/tone_eco.tcl $(SDC)
+STAMP_tone_eco = flow/tone_eco.tcl flow/eco_lib.tcl $(SDC)
 STAMP_tone_post = $(STAMP_eco)
 STAMP_tone_final = $(STAMP_final)
 
-.PHONY: eco-copy tone tone-views
+.PHONY: eco-copy tone
 eco-copy: $(ECO_COPY)/copied
 tone: $(TONE_RESULTS)/6_final.gds
-tone-views: handoff/release-1.2.1/rast.lef handoff/release-1.2.1/rast_slow.lib handoff/release-1.2.1/rast_fast.lib
 
 $(ECO_COPY)/copied: $(STAMPS)/eco_copy.sha
 	scripts/eco_copy.sh $(ECO_COPY)
@@ -194,26 +192,62 @@ $(TONE_RESULTS)/6_final.gds: $(TONE_RESULTS)/5_route.odb $(STAMPS)/tone_final.sh
 	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb release-1.2.1 $(TONE_RESULTS)/clone_record.csv \
 		eco/clone_groups.csv
 
-$(TONE_VIEWS)/rast_%.lib: $(TONE_RESULTS)/6_final.gds flow/views.tcl
-	$(ORFS_TONE) DONT_USE_CELLS='$(DONT_USE)' VIEW_CORNER=$* RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_$* run
+# release 1.2.2: the tile count crossing mended, a functional ECO on release 1.2.1's
+# routed database, with release 1.1's post-route stage and finish after it
+COUNT_HOME = build/count
+COUNT_RESULTS = $(COUNT_HOME)/results/asap7/rast/base
+COUNT_VIEWS = $(COUNT_RESULTS)/views
+ORFS_COUNT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(COUNT_HOME) NUM_CORES=$(NUM_CORES)
 
-$(TONE_VIEWS)/rast.lef: $(TONE_VIEWS)/rast_slow.lib
+STAMP_count_eco = flow/count_eco.tcl flow/eco_lib.tcl $(SDC)
+STAMP_count_post = $(STAMP_eco)
+STAMP_count_final = $(STAMP_final)
 
-handoff/release-1.2.1/%: $(TONE_VIEWS)/%
+.PHONY: count count-views
+count: $(COUNT_RESULTS)/6_final.gds
+count-views: handoff/release-1.2.2/rast.lef handoff/release-1.2.2/rast_slow.lib handoff/release-1.2.2/rast_fast.lib
+
+# the patched synthesis, which names the new registers, is signoff's netlist of the release
+$(COUNT_RESULTS)/5_3_fillcell.odb: $(TONE_RESULTS)/6_final.gds $(STAMPS)/count_eco.sha
+	mkdir -p $(COUNT_RESULTS)
+	cp $(TONE_RESULTS)/1_2_yosys.v $(TONE_RESULTS)/5_1_grt.sdc $(COUNT_RESULTS)/
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' COUNT_START=$(TONE_RESULTS)/6_final.odb \
+		COUNT_START_CHAINS=$(TONE_RESULTS)/rast_scan_chains.txt COUNT_SYNTH_NETLIST=$(TONE_RESULTS)/1_2_yosys.v \
+		RUN_SCRIPT=flow/count_eco.tcl RUN_LOG_NAME_STEM=5_5_count_eco run
+
+$(COUNT_RESULTS)/5_route.odb: $(COUNT_RESULTS)/5_3_fillcell.odb $(STAMPS)/count_post.sha
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' do-5_route.sdc
+
+$(COUNT_RESULTS)/6_final.gds: $(COUNT_RESULTS)/5_route.odb $(STAMPS)/count_final.sha flow/tone_paths.tcl \
+		eco/clone_groups.csv
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' clean_finish
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/tone_paths.tcl RUN_LOG_NAME_STEM=6_tone_paths run
+	scripts/clone_record.tcl $(COUNT_RESULTS)/6_final.odb release-1.2.2 $(COUNT_RESULTS)/clone_record.csv \
+		eco/clone_groups.csv
+
+$(COUNT_VIEWS)/rast_%.lib: $(COUNT_RESULTS)/6_final.gds flow/views.tcl
+	$(ORFS_COUNT) DONT_USE_CELLS='$(DONT_USE)' VIEW_CORNER=$* RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_$* run
+
+$(COUNT_VIEWS)/rast.lef: $(COUNT_VIEWS)/rast_slow.lib
+
+handoff/release-1.2.2/%: $(COUNT_VIEWS)/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# hand-off clone record of release 1.2.1, from the ECO's final database
-.PHONY: tone-clone-record
-tone-clone-record: $(TONE_RESULTS)/6_final.gds
-	scripts/clone_record.tcl $(TONE_RESULTS)/6_final.odb $(RUN_NAME) handoff/release-1.2.1/clone_record.csv \
+# hand-off clone record of release 1.2.2, from the ECO's final database
+.PHONY: count-clone-record
+count-clone-record: $(COUNT_RESULTS)/6_final.gds
+	scripts/clone_record.tcl $(COUNT_RESULTS)/6_final.odb $(RUN_NAME) handoff/release-1.2.2/clone_record.csv \
 		eco/clone_groups.csv
 
 TONE_SIGNOFF_OUT ?= build/signoff/rast_tone
 
-# release 1.1 on the start, then release 1.2 on the ECO'd database
-signoff-tone: $(TONE_RESULTS)/6_final.gds $(TONE_VIEWS)/rast_slow.lib $(TONE_VIEWS)/rast_fast.lib $(TONE_VIEWS)/rast.lef
-	FLOW_HOME=$(FLOW_HOME) SIGNOFF_CONFIG=signoff/rast_tone.toml flow/signoff.sh $(TONE_HOME) $(TONE_SIGNOFF_OUT) $(SIGNOFF_CORES)
+# release 1.2.2 on its ECO'd database, against release 1.1's as the frozen start
+signoff-tone: $(COUNT_RESULTS)/6_final.gds $(COUNT_VIEWS)/rast_slow.lib $(COUNT_VIEWS)/rast_fast.lib $(COUNT_VIEWS)/rast.lef
+	FLOW_HOME=$(FLOW_HOME) SIGNOFF_CONFIG=signoff/rast_tone.toml flow/signoff.sh $(COUNT_HOME) $(TONE_SIGNOFF_OUT) $(SIGNOFF_CORES)
 
 # checks
 .PHONY: ci sim placed-netlist

@@ -511,7 +511,7 @@ The status flags and the tile count reach the ring through synchronizers. A
 read returns a flag as it was at most three ring cycles, and the count as it
 was at most five ring cycles, before the edge that samples the read.
 
-Around resets, ``tile_count`` reads as follows in release 1.2.1, with the
+Around resets, ``tile_count`` reads as follows in release 1.2.2, with the
 edges ``A`` and ``B`` of section Resets:
 
 - A read during a core reset returns the number of ``tile_done`` pulses up
@@ -524,8 +524,6 @@ edges ``A`` and ``B`` of section Resets:
   0.
 - When a ring reset overlaps a core reset, a read during the core reset
   returns 0 or the count from before it.
-- After a ring reset alone, a read sampled at edge ``B + 2`` of the ring reset
-  returns 0. Later reads return the count with the lateness above.
 
 Resets
 ------

@@ -456,7 +456,7 @@ reset) reach the ring as levels through two-stage synchronizers.
 The tile counter counts ``tile_done`` pulses in binary and is cleared by the
 core reset. A register one cycle behind it holds its Gray code, so the ring
 samples a glitch-free value in which one bit changes per completed tile. From
-release 1.2.1 the Gray register takes the count once more in the first cycle
+release 1.2.2 the Gray register takes the count once more in the first cycle
 of the core reset, holds it through the reset, and returns to 0 one cycle
 after the core leaves reset. With the edges ``A`` and ``B`` of the interface
 manual (section Resets), it holds the number of ``tile_done`` pulses up to
@@ -465,9 +465,12 @@ edge ``A + 1`` and reads 0 from edge ``B + 3``.
 The ring samples the Gray count through a two-stage synchronizer and loads
 its copy whenever two successive samples agree, whether or not the core is in
 reset. The end of a core reset moves several bits at once, and the copy never
-takes such a jump half-way. After a ring reset the copy holds 0 until the ring
-sees the synchronized ``core_in_reset`` low, because at power-up the core's
-count is unknown until its reset ends. The copy is converted to binary for
+takes such a jump half-way. A ring reset that ends while the ring sees the
+synchronized ``core_in_reset`` high leaves the copy at 0 until it sees it low,
+because at power-up the core's count is unknown until its reset ends. That
+hold is registered, so the copy never takes the unknown count even when the
+Gray register's clear, one core cycle after ``core_in_reset`` falls, reaches
+the ring one edge later than the level. The copy is converted to binary for
 reads. What a read returns, and how late, is given in the interface manual
 (section Ring registers).
 

@@ -144,22 +144,23 @@
  
    // commit request
    always_ff @(posedge ring_clk) begin
-@@ -159,16 +164,25 @@
+@@ -159,16 +164,26 @@
    );
  
    // tile count copy
 -  // a core reset moves several count bits at once, so the copy holds while the core is in reset
 -  // and takes a sample only when two successive samples agree
 +  // The end of a core reset moves several count bits at once, so the copy takes a sample only
-+  // when two successive samples agree. After a ring reset it holds 0 until the core is seen
-+  // out of reset, because the core's count is unknown until its power-up reset ends.
++  // when two successive samples agree. A ring reset that ends during a core reset leaves the
++  // copy at 0 until the core is seen out of reset, because at power-up the core's count is
++  // unknown until then.
    always_ff @(posedge ring_clk) begin
      count_previous <= count_sync;
    end
  
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
-+      count_hold <= 1'b1;
++      count_hold <= status_sync[3];
 +    end else if (!status_sync[3]) begin
 +      count_hold <= 1'b0;
 +    end
@@ -173,7 +174,7 @@
        count_copy <= count_sync;
      end
    end
-@@ -189,7 +203,7 @@
+@@ -189,7 +204,7 @@
      end else if (select_radius) begin
        read_value[RADIUS_W-1:0] = shadow_radius;
      end else if (select_control) begin
