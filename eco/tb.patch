@@ -1,6 +1,14 @@
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -21,6 +21,9 @@
+@@ -9,6 +9,7 @@
+   localparam int TILES_MAX = TILE_SLOT / 256;
+   localparam int SHADOW_REGS = 18;
+   localparam int WINDOW = 12;
++  localparam int COUNT_LATENESS = 5;
+   localparam int SATURATE = 1000000;
+   localparam int TILE_TIMEOUT = 60000;
+   localparam int RING_TIMEOUT = 600;
+@@ -21,6 +22,9 @@
    localparam logic [5:0] REG_STATUS = 6'h13;
    localparam logic [5:0] REG_COUNT = 6'h14;
  
@@ -10,7 +18,7 @@
    // ports
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -579,6 +582,7 @@
+@@ -579,6 +583,7 @@
    int tiles_sent = 0;
    int tiles_sent_total = 0;
    int format_tile_limit = SATURATE;
@@ -18,17 +26,86 @@
    int tiles_checked = 0;
    int format_ready_percent = 100;
    bit format_hold = 1'b0;
-@@ -839,7 +843,8 @@
+@@ -587,7 +592,6 @@
+   bit format_follows = 1'b0;
+   int format_wait = 0;
+   int format_gap = 0;
+-  int count_at_reset = 0;
+   bit expect_overrun = 1'b0;
+ 
+   always @(posedge clk) begin : fill_agent
+@@ -828,8 +832,6 @@
+       format_gap = 0;
+     end
+ 
+-    if (core_n() >= 1 && core_n() <= 4)
+-      count_at_reset = dones % 65536;
+     if (core_cleared()) begin
+       done_queue.delete();
+       dones = 0;
+@@ -839,7 +841,44 @@
      end
  
      random_format = step(random_format);
 -    fmt_ready <= below_percent(random_format, format_ready_percent) && tiles_sent_total < format_tile_limit;
 +    fmt_ready <= below_percent(random_format, format_ready_percent) && tiles_sent_total < format_tile_limit &&
 +                 beat < format_pause_beat;
++  end
++
++  // tile count that a read must return, counting every tile_done pulse up to edge A + 1 of a
++  // reset. it returns to 0 at edge B + 2, which is the fourth or fifth edge after release, so
++  // one copy clears at each
++  int core_resets = 0;
++  int reset_edges = SATURATE;
++  bit count_clear_due = 1'b0;
++  int count_early = 0;
++  int count_late = 0;
++  int count_clears = 0;
++  int count_pulse_edge = SATURATE;
++
++  always @(posedge clk) begin : count_model
++    if (core_n() == 1) begin
++      core_resets++;
++      reset_edges = 1;
++      count_clear_due = 1'b1;
++    end else if (reset_edges < SATURATE) begin
++      reset_edges++;
++    end
++
++    // a pulse seen at the fourth edge means that edge was A + 1
++    if (core_up && tile_done === 1'b1 && (core_normal() || reset_edges <= 4)) begin
++      count_early = (count_early + 1) % 65536;
++      count_late = (count_late + 1) % 65536;
++      count_pulse_edge = reset_edges;
++    end
++
++    if (count_clear_due && core_m() == 4)
++      count_early = 0;
++    if (count_clear_due && core_m() == 5) begin
++      count_late = 0;
++      count_clear_due = 1'b0;
++      count_clears++;
++    end
    end
  
    // ring
-@@ -889,7 +894,7 @@
+@@ -872,8 +911,13 @@
+   int core_ring_low = 0;
+   int core_ring_high = 0;
+   bit core_reset_period = 1'b0;
+-  int old_count_low = 0;
+-  int old_count_high = 0;
++  int count_early_history [0:63];
++  int count_late_history [0:63];
++  int core_resets_seen = 0;
++  int count_clears_seen = 0;
++  int count_fall_edge = 0;
++  int count_clear_edge = SATURATE;
++  bit count_ring_overlap = 1'b0;
+   bit count_zero_seen = 1'b0;
+   int ring_release_edge = -100;
+ 
+@@ -889,7 +933,7 @@
      if (address == REG_RADIUS)
        return 16'h01FF;
      if (address == REG_CONTROL)
@@ -37,7 +114,122 @@
      if (address == REG_COMMIT)
        return 16'h0001;
      if (address == REG_STATUS)
-@@ -1442,10 +1447,15 @@
+@@ -903,12 +947,38 @@
+     return value >= (low % 65536) && value <= (high % 65536);
+   endfunction
+ 
++  function automatic bit count_recent(input int value, input int first_edge, input int last_edge);
++    for (int edge_index = first_edge; edge_index <= last_edge; edge_index++)
++      if (value == count_early_history[edge_index & 63] || value == count_late_history[edge_index & 63])
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  function automatic string count_choices(input int first_edge, input int last_edge, input bit with_zero);
++    int values [$];
++    string text;
++    if (with_zero)
++      values.push_back(0);
++    for (int edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
++      if (!(count_early_history[edge_index & 63] inside {values}))
++        values.push_back(count_early_history[edge_index & 63]);
++      if (!(count_late_history[edge_index & 63] inside {values}))
++        values.push_back(count_late_history[edge_index & 63]);
++    end
++    text = $sformatf("%0d", values[0]);
++    for (int i = 1; i < values.size(); i++)
++      text = {text, (i == values.size() - 1) ? " or " : ", ", $sformatf("%0d", values[i])};
++    return text;
++  endfunction
++
+   function automatic void check_taken(input logic [31:0] packet, input logic [31:0] reply, input int sample_edge);
+     logic [5:0] address;
+     logic [15:0] value;
+     bit after_commit;
+     int low;
+     int high;
++    int first;
++    bit cleared_copy;
+     address = packet[27:22];
+     value = reply[15:0];
+     after_commit = (sample_edge == commit_edge + 1);
+@@ -943,19 +1013,20 @@
+         low = count_history[(sample_edge - WINDOW) & 63];
+         high = count_history[(sample_edge + 2) & 63];
+         if (core_reset_period) begin
+-          if (count_at_reset > old_count_high)
+-            old_count_high = count_at_reset;
+-          // the ring holds its copy over the reset, so only the count from before it is read
+-          if (core_ring_low > WINDOW && !count_in_window(int'(value), old_count_low, old_count_high)) begin
+-            fail($sformatf("tile_count read during a core reset returned %0d, expected the count before the reset (%0d to %0d)",
+-                           value, old_count_low, old_count_high));
+-          end else if (value == 0) begin
++          // once 0 has been read after the reset, a count from before it may not come back
++          first = sample_edge - COUNT_LATENESS;
++          if (count_zero_seen && first < count_clear_edge)
++            first = count_clear_edge;
++          cleared_copy = (count_ring_overlap && sample_edge < count_clear_edge) || ring_edge - ring_release_edge <= WINDOW;
++          if (!count_recent(int'(value), first, sample_edge) && !(value == 0 && cleared_copy)) begin
++            if (sample_edge < count_clear_edge)
++              fail($sformatf("tile_count read sampled %0d ring cycles into a core reset returned %0d, expected %s",
++                             sample_edge - count_fall_edge, value, count_choices(first, sample_edge, cleared_copy)));
++            else
++              fail($sformatf("tile_count read sampled %0d ring cycles after a core reset cleared the count returned %0d, expected %s",
++                             sample_edge - count_clear_edge, value, count_choices(first, sample_edge, cleared_copy)));
++          end else if (value == 0 && sample_edge >= count_clear_edge) begin
+             count_zero_seen = 1'b1;
+-          end else if (count_zero_seen) begin
+-            fail($sformatf("tile_count read during or after a core reset returned %0d after it had returned 0", value));
+-          end else if (!count_in_window(int'(value), old_count_low, old_count_high)) begin
+-            fail($sformatf("tile_count read during or after a core reset returned %0d, expected 0 or the count before the reset (%0d to %0d)",
+-                           value, old_count_low, old_count_high));
+           end
+         end else if (!count_in_window(int'(value), low, high) &&
+                      !(value == 0 && ring_edge - ring_release_edge <= WINDOW)) begin
+@@ -1000,22 +1071,34 @@
+ 
+     // core reset seen by the ring
+     if (!rst_n) begin
+-      if (core_ring_low == 0) begin
+-        old_count_low = count_history[(ring_edge - WINDOW) & 63];
+-        old_count_high = count_history[(ring_edge - 1) & 63];
+-        count_zero_seen = 1'b0;
+-      end
+       core_ring_low++;
+       core_ring_high = 0;
+-      core_reset_period = core_up;
+     end else begin
+       core_ring_low = 0;
+       if (core_ring_high < SATURATE)
+         core_ring_high++;
+-      if (core_ring_high > WINDOW)
+-        core_reset_period = 1'b0;
+     end
+     count_history[ring_edge & 63] = dones % 65536;
++
++    // reads from the start of a core reset until the count has been 0 for a while
++    count_early_history[ring_edge & 63] = count_early;
++    count_late_history[ring_edge & 63] = count_late;
++    if (core_resets != core_resets_seen) begin
++      core_resets_seen = core_resets;
++      core_reset_period = 1'b1;
++      count_fall_edge = ring_edge;
++      count_clear_edge = SATURATE;
++      count_ring_overlap = 1'b0;
++      count_zero_seen = 1'b0;
++    end
++    if (count_clears != count_clears_seen) begin
++      count_clears_seen = count_clears;
++      count_clear_edge = ring_edge;
++    end
++    if (!ring_rst_n && core_reset_period && count_clear_edge == SATURATE)
++      count_ring_overlap = 1'b1;
++    if (ring_edge - count_clear_edge > WINDOW)
++      core_reset_period = 1'b0;
+     if (n == 5) begin
+       idle_known = 1'b1;
+       commit_edge = -10;
+@@ -1442,10 +1525,15 @@
  
    task automatic run_cases(input string names [$], input int outstanding, input bit serial,
                             input bit swap_first, input int gap, input int ready);
@@ -54,7 +246,185 @@
      foreach (names[i]) begin
        if (i > 0)
          quiet_core_reset();
-@@ -2118,6 +2128,240 @@
+@@ -1768,12 +1856,167 @@
+     end
+   endtask
+ 
++  // power-up with the core held in reset long after the ring, and tile_count read meanwhile
++  task automatic power_up_ring_first();
++    logic [15:0] value;
++    rst_n = 1'b0;
++    ring_rst_n = 1'b0;
++    wait_ring(6);
++    @(posedge ring_clk);
++    #(phase_ns(ring_period_ns));
++    ring_rst_n = 1'b1;
++    for (int read = 0; read < 2; read++) begin
++      wait_ring(read == 0 ? 12 : 20);
++      ring_read(REG_COUNT, value);
++      checks++;
++      if (value !== 16'd0)
++        fail($sformatf("tile_count read during the core reset at power-up returned %h, expected 0", value));
++    end
++    @(posedge clk);
++    #(phase_ns(period_ns));
++    rst_n = 1'b1;
++    wait (core_up && ring_up);
++    wait_ring(2);
++  endtask
++
++  // core resets from 4 cycles before to 31 cycles after a tile_done pulse, with tile_count
++  // read during and after each
++  task automatic count_resets();
++    logic [63:0] features [$];
++    logic [15:0] value;
++    int offset;
++    int tiles;
++    int duration [3];
++    int target;
++    int expected;
++    int read_edge;
++    string timing;
++    box_clear(1, "count");
++    features.push_back(box_feature(-40, -40, 40, 40));
++    box_set(1, features, 64);
++    fill_gap_percent = 0;
++    format_ready_percent = 100;
++    start_outstanding = 2;
++    quiet_core_reset();
++
++    fork
++      begin
++        count_stream = 1'b1;
++        count_reader();
++      end
++      begin
++        for (int step = 0; step < 36; step++) begin
++          // one to three tiles, so the count before the reset is 1, 2 or 3
++          offset = (step < 32) ? step : 31 - step;
++          tiles = 1 + step % 3;
++          for (int k = 0; k < tiles; k++)
++            fill_queue.push_back(set_id(1, 0));
++          start_budget = start_pulses + tiles;
++
++          // a reset ahead of the pulse is timed from the tile begin, by the durations seen so far
++          if (offset >= 0) begin
++            repeat (tiles)
++              @(posedge tile_done);
++            @(posedge clk);
++            duration[tiles - 1] = cycle - begin_cycle;
++            wait_clk(offset);
++          end else begin
++            `WAIT_UNTIL(begins >= tiles, TILE_TIMEOUT, "the last tile before the count reset did not begin")
++            target = begin_cycle + duration[tiles - 1] + offset;
++            if (cycle > target)
++              fail($sformatf("bench: the reset %0d cycles before tile_done was aimed at cycle %0d, already past", -offset, target));
++            wait (cycle >= target + 1);
++          end
++          #(phase_ns(period_ns));
++          rst_n = 1'b0;
++          timing = (offset >= 0) ? $sformatf("%0d cycles after tile_done", offset) :
++                                   $sformatf("%0d cycles before tile_done", -offset);
++
++          // a pulse at the first three edges of the reset counts, and one at the fourth may
++          wait_clk(6);
++          expected = count_late;
++          checks++;
++          if (offset >= 0 && expected != tiles)
++            fail($sformatf("%0d tile_done pulses before a core reset %s, expected %0d", expected, timing, tiles));
++          else if (offset >= -3 && expected != tiles)
++            fail($sformatf("tile_done of tile %0d was due at edge %0d after rst_n fell and was not counted (count %0d)",
++                           tiles, -offset, expected));
++          else if (offset < 0 && offset >= -3 && count_pulse_edge != -offset)
++            fail($sformatf("bench: tile_done came at edge %0d after rst_n fell, expected at edge %0d",
++                           count_pulse_edge, -offset));
++          if (offset < 0)
++            $display("INFO tile_done due at edge %0d after rst_n fell, count %0d of %0d tiles at the reset",
++                     -offset, expected, tiles);
++
++          // two reads inside a reset of 40 ring cycles
++          for (int read = 0; read < 2; read++) begin
++            read_edge = (read == 0) ? 11 : pick(24, 32);
++            wait (core_ring_low >= read_edge);
++            ring_read(REG_COUNT, value);
++            checks++;
++            if (int'(value) != expected)
++              fail($sformatf("tile_count read sent %0d ring cycles into a core reset %s returned %0d, expected %0d",
++                             read_edge, timing, value, expected));
++          end
++          wait (core_ring_low >= 40);
++          @(posedge clk);
++          #(phase_ns(period_ns));
++          rst_n = 1'b1;
++
++          wait_core_up();
++          wait_ring(6);
++          ring_read(REG_COUNT, value);
++          checks++;
++          if (value != 16'd0)
++            fail($sformatf("tile_count read after a core reset %s returned %0d, expected 0", timing, value));
++        end
++        count_stream = 1'b0;
++      end
++    join
++    wait_ring(4);
++
++    // a ring reset inside a core reset clears the ring's copy, so a read may return 0
++    for (int k = 0; k < 2; k++)
++      fill_queue.push_back(set_id(1, 0));
++    start_budget = start_pulses + 2;
++    repeat (2)
++      @(posedge tile_done);
++    @(posedge clk);
++    wait_clk(pick(0, 31));
++    #(phase_ns(period_ns));
++    rst_n = 1'b0;
++    wait_ring(4);
++    ring_reset_pulse(pick(8, 20));
++    for (int read = 0; read < 2; read++) begin
++      wait_ring(read == 0 ? 6 : 12);
++      ring_read(REG_COUNT, value);
++      checks++;
++      if (value != 16'd0 && value != 16'd2)
++        fail($sformatf("tile_count read after a ring reset inside a core reset returned %0d, expected 0 or 2", value));
++    end
++    @(posedge clk);
++    #(phase_ns(period_ns));
++    rst_n = 1'b1;
++    wait_core_up();
++    wait_ring(6);
++    ring_read(REG_COUNT, value);
++    checks++;
++    if (value != 16'd0)
++      fail($sformatf("tile_count read after a core reset with a ring reset inside returned %0d, expected 0", value));
++
++    fill_queue.push_back(set_id(1, 0));
++    start_budget = start_pulses + 1;
++    `WAIT_UNTIL(tiles_sent >= 1, TILE_TIMEOUT, "tile after the count resets was not sent")
++    check_status(3'b000, "count resets");
++    check_count("count resets");
++  endtask
++
+   task automatic run_core_reset();
+     bit ok;
+     int sets;
+     int epoch;
+     int base;
+-    power_up();
++    power_up_ring_first();
+     load_case(0, "edges", ok);
+     if (!ok)
+       return;
+@@ -1879,6 +2122,8 @@
+       check_status(3'b000, $sformatf("short core reset %0d", pass));
+       check_count($sformatf("short core reset %0d", pass));
+     end
++
++    count_resets();
+   endtask
+ 
+   // ring traffic with every kind of packet, only reads where the node takes it
+@@ -2118,6 +2363,240 @@
      check_count("commits and resets");
    endtask
  
@@ -295,7 +665,7 @@
    // watchdog
    initial begin
      #(2000000.0);
-@@ -2127,6 +2371,7 @@
+@@ -2127,6 +2606,7 @@
  
    initial begin
      longint unsigned seed_value;
@@ -303,7 +673,20 @@
      void'($value$plusargs("test=%s", test_name));
      if (!$value$plusargs("seed=%d", seed_value))
        seed_value = 1;
-@@ -2158,18 +2403,14 @@
+@@ -2145,8 +2625,11 @@
+       shadow_value[i] = '0;
+       shadow_known[i] = 1'b0;
+     end
+-    for (int i = 0; i < 64; i++)
++    for (int i = 0; i < 64; i++) begin
+       count_history[i] = 0;
++      count_early_history[i] = 0;
++      count_late_history[i] = 0;
++    end
+     for (int i = 0; i < 8; i++) begin
+       ring_history_valid[i] = 1'b0;
+       ring_history_data[i] = '0;
+@@ -2158,18 +2641,14 @@
        pass_latency_seen[i] = 0;
      $display("INFO run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
  
