@@ -94,12 +94,22 @@ covered in run route-12.
        record.
      - the fanout check on the synthesized and placed netlists
    * - 10
-     - A core reset changes several bits of the Gray tile counter at once.
+     - A core reset changes several bits of the Gray tile counter at once. In
+       release 1.1, whose ring copy also freezes while the synchronized core
+       reset is high, a count that changes up to about two ring cycles before
+       a core reset arrives after the copy has frozen, and reads during the
+       reset return one tile short.
      - minor
-     - The ring side takes a new count only while the synchronized core reset
-       is low and two successive samples agree.
-     - ``core_reset`` (counter read during and after the reset; a read during
-       a long reset must return the count from before it)
+     - The ring side takes a new count only when two successive samples
+       agree. From release 1.2.2 the Gray register holds the count through a
+       core reset and clears after it, and the copy freezes only after a ring
+       reset that ends during a core reset.
+     - ``core_reset`` of release 1.2.2 (every read against the count at most
+       five ring cycles before it, reads during a reset against the count at
+       the reset, resets from 4 cycles before to 31 cycles after a
+       ``tile_done``, power-up, and a ring reset inside a core reset).
+       Release 1.1's ``core_reset`` accepts any count of the 12 ring cycles
+       before a read, so it does not check the rule.
    * - 11
      - With 8 lanes the first pass's gray values wait for the second pass.
      - minor

@@ -568,9 +568,10 @@ Ring reset, ``ring_rst_n`` low:
 - The node and a commit in progress are cleared. ``busy`` may read 1 for up
   to eight ring cycles after the reset ends, until the core has dropped its
   acknowledge. ``tile_count`` reads as given in section Ring registers. The
-  shadow registers keep their values. The core is not affected. A commit that the core has applied keeps its values there, and
-  one that is still waiting in the core is withdrawn when the core sees the
-  request fall, unless the core applies it in the same cycle.
+  shadow registers keep their values. The core is not affected. A commit
+  that the core has applied keeps its values there, and one that is still
+  waiting in the core is withdrawn when the core sees the request fall,
+  unless the core applies it in the same cycle.
 
 A testbench can rely on edges ``A`` and ``B`` lying at the second or third
 edge after the pin changes, so a packet or request sent at the first edge

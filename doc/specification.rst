@@ -960,7 +960,12 @@ plusargs entries of ``design.json``:
    * - ``core_reset``
      - core resets at random phases in mid-traffic, a reset low across a
        single edge, the first access after each reset, and ``tile_count``
-       during a long reset, which must return the count from before it
+       during and after the resets. In release 1.2.2 every read during a
+       reset must return the count at the reset within the lateness of the
+       interface manual (section Ring registers), with resets from 4 cycles
+       before to 31 cycles after a ``tile_done``, at power-up and with a ring
+       reset inside a core reset. Release 1.1's run accepts any count of the 12
+       ring cycles before a read.
    * - ``ring_reset``
      - ring resets in mid-traffic and the first packet after each; at the end,
        test mode with traffic and a ring reset straight from its pin
@@ -1056,3 +1061,40 @@ its frozen comparison holds placement, pins, pin order and outline to the
 start. The crossing entries name the new bits. The ECO writes its own scan chain list and
 clone record from its final database, and the own checks ``scan_shift`` and
 ``clones`` of release 1.2 read those rather than release 1.1's.
+
+Release 1.2.2 as a second ECO
+-----------------------------
+
+Release 1.2.2 mends the crossing of the tile count (section Status and tile
+count) in the patched copy, and is laid out as a second functional ECO on
+release 1.2.1's routed database. make builds release 1.2.1's database as
+before and then runs ``flow/count_eco.tcl`` on it, followed again by release
+1.1's post-route stage and finish. The two ECO scripts share their procedures
+(``flow/eco_lib.tcl``), so the second one places, routes and checks its cells
+as the first does. It adds cells and removes none:
+
+- a scan flip-flop ``rst_delayed`` in ``u_cfg_cdc`` on a ``clk`` leaf, whose
+  D pin takes the nearest net of the core reset's buffer tree with room for a
+  sink, and an inverter for its true output,
+- an AO21 at the D pin of each of the 16 Gray count registers, which feeds the
+  register's own value back while ``rst_delayed`` is high,
+- in the gate that gated each register's Gray code with the core reset, the
+  reset input moves to ``rst_delayed`` of the same polarity. Where that gate
+  also drives the counter's own next state (bit 15 in release 1.1), it stays
+  as it is and a copy of it with the delayed reset serves the Gray register,
+- a scan flip-flop ``count_hold`` in ``u_ring`` on a ``ring_clk`` leaf, with
+  an inverter and an OA21 for its next state,
+- in the ring copy's enable, the input that took the synchronized
+  ``core_in_reset`` moves to ``count_hold`` of the same polarity. The script
+  finds it as the first cell on that level's buffer and inverter tree whose
+  output reaches the 16 copy registers and nothing else.
+
+The new flip-flops take the names that synthesis of the patched copy gives
+them and join the nearest scan chain of their clock. The script fails when a
+gate or pin that it looks for is missing or ambiguous, and lists every pin
+that it moved in its report.
+
+The sign-off configuration ``signoff/rast_tone.toml`` judges release 1.2.2 on
+the final database. The start of its ``[frozen]`` table stays release 1.1's
+routed database, so its limits on moved and removed cells and on rerouted nets
+count both ECOs together.

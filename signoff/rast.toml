@@ -93,7 +93,7 @@ reason = "sticky status flags and the core-reset level, each read by the ring as
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.tile_count_gray"]
-reason = "Gray-coded tile count, one bit changing per completed tile; the bench's core_reset run reads it back to back while tiles complete and checks each value against the count before and after the read"
+reason = "Gray-coded tile count, one bit changing per completed tile; the core_reset run reads it back to back while tiles complete and accepts any count of the 12 ring cycles before each read. Release 1.1 does not meet the rule that a read during a core reset returns the count from before it, since a tile_done up to about two ring cycles before the reset is missing from such reads (Releases, section Release 1.1: open items), and this run does not check that rule"
 
 [[crossing]]
 scheme = "qualified"

@@ -97,7 +97,7 @@ reason = "sticky status flags and the core-reset level, each read by the ring as
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.tile_count_gray"]
-reason = "Gray-coded tile count, one bit changing per completed tile; the bench's core_reset run reads it back to back while tiles complete and checks each value against the count before and after the read"
+reason = "Gray-coded tile count, one bit changing per completed tile and several as a core reset ends, which the ring takes only when two successive samples agree; the core_reset run checks every read against the count at most five ring cycles before it, and reads during a core reset against the count at the reset, with resets from 4 cycles before to 31 cycles after a tile_done, at power-up and with a ring reset inside a core reset"
 
 [[crossing]]
 scheme = "qualified"
