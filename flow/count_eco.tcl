@@ -192,7 +192,7 @@ foreach register $gray {
         connect $copy $pin [$iterm getNet]
       }
     }
-    set copy_out [add_net "u_cfg_cdc/gray_next_$bit"]
+    set copy_out [add_net "u_cfg_cdc/gray_copy_$bit"]
     connect $copy $output_pin $copy_out
 
     # hold buffers of this path stay in it
@@ -285,6 +285,19 @@ connect $cell A2 $hold_true
 connect $cell B [tree_net $status_tree 1 $copy_place]
 connect $cell Y $hold_next
 connect $hold D $hold_next
+
+# A net named like a cell makes the SPEF's node names (net:index) read as that cell's pins,
+# and STA then drops the net's parasitics.
+foreach inst $added {
+  if { [$block findNet [$inst getName]] ne "NULL" } {
+    utl::error FLW 936 "count ECO: a net is named like the new cell [$inst getName]"
+  }
+}
+foreach name [dict keys $changed] {
+  if { [$block findInst $name] ne "NULL" } {
+    utl::error FLW 936 "count ECO: the net $name is named like a cell"
+  }
+}
 
 # scan: each new register joins the chain of its clock nearest to it
 join_chain $delayed clk
