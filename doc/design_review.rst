@@ -17,7 +17,9 @@ plan. Findings 17 to 20 concern how the ECO is built and signed off. In their
 rows, a check of signoff or an own check is that of the release 1.2 sign-off
 configuration (``signoff/rast_tone.toml``) in run route-11. Finding 21, from
 the measurements of release 1.2's layout, is answered in release 1.2.1 and
-covered in run route-12.
+covered in run route-12. Row 10 also gives a fault of the tile count's
+crossing in release 1.1, found after release 1.2.1, which release 1.2.2
+answers and run route-13 covers.
 
 .. list-table::
    :header-rows: 1

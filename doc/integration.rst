@@ -268,59 +268,57 @@ and a few examples, rise, in ps:
 The clock pin capacitance agrees (17.22 fF slow, 17.68 fF fast). All 4,396
 compared arcs are in the report ``rast_liberty_compare.csv`` of that run.
 
-Release 1.2.1
+Release 1.2.2
 -------------
 
-Release 1.2.1 adds the ``tone`` bit of ``control`` (interface manual, section
-Tone) by a functional ECO on release 1.1's layout, as release 1.2 did, and
+Release 1.2.2 has the ``tone`` bit of ``control`` (interface manual, section
+Tone) of releases 1.2 and 1.2.1, and mends the crossing of ``tile_count``
+(section Ring registers), by two functional ECOs on release 1.1's layout. It
 changes nothing at the pins. The LEF abstract, the pin order and the outline
 are release 1.1's (``handoff/rast.lef``, ``handoff/rast_pin_order.csv``), and
 signoff holds the abstract rebuilt from the ECO'd layout equal to them. The
 chip's floorplan, power grid and routing around the block need no change.
 
-The timing models are new (``handoff/release-1.2.1/rast_slow.lib`` and
-``rast_fast.lib``, from route-12 at commit 1d3a0e9). Against release 1.1's and release 1.2's:
+The timing models are new (``handoff/release-1.2.2/rast_slow.lib`` and
+``rast_fast.lib``, from route-13 at commit 0fd784e). Against release 1.1's
+and release 1.2.1's:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2
      - Release 1.2.1
+     - Release 1.2.2
    * - area (um²)
      - 14,112.8
-     - 14,142.6
      - 14,142.4
+     - 14,144.9
    * - ``clk`` pin capacitance, slow and fast (fF)
      - 17.22, 17.68
-     - 19.21, 19.67
      - 17.26, 17.72
+     - 17.29, 17.75
    * - minimum clock tree path, rise, slow and fast (ps)
      - 267.0, 167.3
-     - 273.8, 172.6
+     - 267.9, 167.8
      - 267.9, 167.8
    * - maximum clock tree path, rise, slow and fast (ps)
      - 336.4, 208.6
-     - 342.6, 213.6
      - 336.9, 209.0
+     - 336.9, 209.1
 
-Release 1.2 routed the ``ring_clk`` leaf of the shadow bit on the track next
-to the ``clk`` root net, which coupled 3.18 fF to it and raised the ``clk``
-pin's capacitance by 2.0 fF and the clock tree path by about 6 ps. Release
-1.2.1's ECO routes with the clock tree's spacing rules, and the ``clk`` pin
-lies 0.23% above release 1.1's. The coupling between the two clock trees is
-0.82 fF, where release 1.1 had 1.66 fF (own check ``coupling``,
-``runs/eco-9.rst``). Against release 1.1, the port arcs move by up to 8.4 ps at
-the slow corner (clock to ``ring_out_data[0]``, 8.4 ps earlier) and 4.0 ps at
-the fast corner. ``scripts/liberty_compare.tcl`` holds all 4,398 compared
-arcs of the new models to STA on route-12's ECO'd database, 0.005 to 0.015 ps
-on the safe side. The clock port skew over the port
-registers is 24.2 ps at SS (release 1.1: 23.9).
+The ECOs route with the clock tree's spacing rules, and the ``clk`` pin lies
+0.45% above release 1.1's (the limit of the own check ``coupling`` is 1%).
+The coupling between the two clock trees is 0.79 fF, where release 1.1 had
+1.66 fF. Against release 1.1, the first entry of each delay table moves by up
+to 8.7 ps at the slow corner (clock to ``ring_out_data[0]``, earlier) and 4.4
+ps at the fast corner. ``scripts/liberty_compare.tcl`` holds all 4,398
+compared arcs of the new models to STA on route-13's ECO'd database, on the
+safe side. The clock port skew over the port registers is 24.2 ps at SS
+(release 1.1: 23.9).
 
-The scan chains gain the ten new flip-flops: chains 0 to 6 hold 1,268,
-1,268, 1,268, 1,270, 1,268, 1,273 and 1,272, and chain 7 holds 249, as in
-release 1.2. The clone record of
-release 1.2.1 (``handoff/release-1.2.1/clone_record.csv``) adds the eight tone
-copies. The edge-bin read to tile-buffer write latency stays 11 cycles, so
-``handoff/latency_record.csv`` holds for every release.
+The scan chains gain the twelve new flip-flops: chains 0 to 6 hold 1,269,
+1,268, 1,268, 1,270, 1,268, 1,273 and 1,272, and chain 7 holds 250. The clone
+record of release 1.2.2 (``handoff/release-1.2.2/clone_record.csv``) adds the
+eight tone copies. The edge-bin read to tile-buffer write latency stays 11
+cycles, so ``handoff/latency_record.csv`` holds for every release.

@@ -41,7 +41,7 @@ since a tag does not travel with a branch that is handed over.
      - the ``tone`` bit, as a functional ECO on release 1.1's routed
        database: 160 cells by name and 18 of hold repair, none moved or removed, 402 nets
        routed again; hold +11.0 ps, 2,593 hold cells, 9,326.0 um², 75.96 mW
-   * - 1.2.1
+   * - 1.2.1 (superseded)
      - 617e361
      - route-12, a clean checkout of 1d3a0e9
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
@@ -50,6 +50,101 @@ since a tag does not travel with a branch that is handed over.
        0.82 fF (release 1.1: 1.66) and the ``clk`` pin of the models from
        19.21 to 17.26 fF (release 1.1: 17.22); bench checks that catch every
        survivor of the mutant draws of seeds 2 and 3
+   * - 1.2.2
+     - the commit that brings this note
+     - route-13, the flow files of 0fd784e
+     - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
+     - release 1.2.1's function with the crossing of ``tile_count`` mended, so
+       a read during a core reset returns every ``tile_done`` before it; a
+       second functional ECO on release 1.2.1's routed database: 22 cells by
+       name and 1 of hold repair, none moved or removed, 72 nets routed
+       again; hold +9.7 ps, 2,592 hold cells, 9,328.3 um², 75.96 mW
+
+Release 1.2.2: design and sign-off
+----------------------------------
+
+Release 1.2.2 keeps release 1.2.1's function, pins and outline and mends the
+crossing of the tile count (specification, section Status and tile count;
+interface manual, section Ring registers). In releases 1.1 to 1.2.1 a read of
+``tile_count`` during a core reset could return the count without a tile that
+completed up to about two ring cycles before the reset (section Release 1.1:
+open items). The Gray register now holds the count through the core reset and
+clears after it, and the ring's copy takes every pair of agreeing samples,
+holding 0 only after a ring reset that ends during a core reset. The change is
+in ``eco/rtl.patch`` and is laid out by ``flow/count_eco.tcl`` as a second
+functional ECO on release 1.2.1's routed database (specification, section
+Release 1.2.2 as a second ECO). The testbench of the patched copy checks every
+read during a core reset against the count at the reset, with resets from 4
+cycles before to 31 cycles after a ``tile_done``, and failed on release
+1.2.1's RTL (``runs/route-13.rst``, Bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL
+     - release 1.1's (commit 8f9b79b) with ``eco/rtl.patch``
+   * - flow, constraints and hand-off files
+     - commit 0fd784e
+   * - sign-off run
+     - route-13: the steps of ``make signoff`` at 12 threads with
+       ``SIGNOFF_ARGS=--record``, from an empty work folder, with the flow
+       files of 0fd784e (``runs/route-13.rst``)
+   * - verdict
+     - SIGNOFF PASS for ``signoff/rast_tone.toml``: 30 checks passed,
+       ``frozen`` among them, and antenna, levels, faults and record not
+       applicable; every own check passed (xcheck, vt_share, fanout,
+       floorplan, scan_shift, pins, clones, hold_cells, liberty, coupling).
+       Release 1.1 on the rebuilt start: SIGNOFF PASS, 29 passed, every own
+       check passing, its views equal to the committed ones
+   * - release bars
+     - ``signoff run signoff/rast_tone.toml --release`` on route-13's ECO'd
+       database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
+       holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
+   * - release commit
+     - the commit that brings this note; after 0fd784e only the documents, ``runs/`` (with
+       ``runs/signoff.csv``, which the run's ``--record`` wrote) and the views
+       and clone record in ``handoff/release-1.2.2/`` changed, and no file
+       that the flow or signoff reads
+
+Figures of release 1.2.2 in route-13: setup slack +27.4 ps and hold slack
++9.7 ps over both modes and all corners at 941 ps, static drop 1.35% on the
+worse rail, 75.96 mW on the workload (clock tree 7.45, registers 10.74, logic
+11.82, SRAMs 45.95), 63,971 cells (9,328.3 um²), 2,592 of them hold cells.
+Against release 1.1's database the two ECOs added 199 cells (160 and 22 by
+name, 16 and 1 by the post-route stage), moved, removed and resized none, and
+routed 507 of its 64,187 nets again. Drop and power are estimates, as is all
+timing through the SRAMs' typical-only models. ``runs/signoff.csv`` holds the
+figures under ``rast_tone``.
+
+Release 1.2.2: hand-off files
+-----------------------------
+
+``handoff/rast.lef`` and ``handoff/rast_pin_order.csv`` are release 1.1's and
+hold for release 1.2.2. ``handoff/release-1.2.2/`` holds ``rast_slow.lib`` and
+``rast_fast.lib`` (written from route-13's ECO'd layout by ``make
+count-views``) and ``clone_record.csv`` (from route-13's final database).
+Release 1.2.1's files stay in ``handoff/release-1.2.1/`` at its commit
+617e361.
+
+Release 1.2.2: open items
+-------------------------
+
+The open items of release 1.2.1 stand, except the ``tile_count`` fault of
+release 1.1, which this release mends. In addition:
+
+- The bench checks reads of ``tile_count`` outside a core reset against any
+  count of the 12 ring cycles before the read, wider than the five ring
+  cycles of the interface manual. Its allowance for a read of 0 just after a
+  ring reset also covers a core reset that starts right after one.
+- A read sampled in the few ring cycles after a core reset ends may return
+  the count from before the reset, by the five-cycle lateness; the bench
+  rejects an older count once a read has returned 0.
+- The ECO's scripts find the Gray register's gates and the copy's enable by
+  their structure in release 1.1's netlist and stop when it differs; they
+  have run on this one database.
+- The bench runs at 16 lanes only, since ``LANES`` is a package parameter.
 
 Release 1.2.1: design and sign-off
 ----------------------------------
@@ -162,10 +257,11 @@ Release 1.2.1: hand-off files
 -----------------------------
 
 ``handoff/rast.lef`` and ``handoff/rast_pin_order.csv`` are release 1.1's and
-hold for release 1.2.1. ``handoff/release-1.2.1/`` holds ``rast_slow.lib`` and
-``rast_fast.lib`` (written from route-12's ECO'd layout by ``make
-tone-views``) and ``clone_record.csv`` (from route-12's final database).
-Release 1.2's files stay in ``handoff/release-1.2/`` at its commit f25b7b0.
+hold for release 1.2.1. At its commit 617e361, ``handoff/release-1.2.1/``
+holds ``rast_slow.lib`` and ``rast_fast.lib`` (written from route-12's ECO'd
+layout by ``make tone-views`` of that commit) and ``clone_record.csv`` (from
+route-12's final database). Release 1.2's files stay in
+``handoff/release-1.2/`` at its commit f25b7b0.
 
 Release 1.2.1: open items
 -------------------------
@@ -382,6 +478,18 @@ arcs of the models on route-10's routed database.
 Release 1.1: open items
 -----------------------
 
+- A read of ``tile_count`` during a core reset can return the count without
+  the last tile. The ring's copy of the count freezes once it sees the
+  synchronized core reset, while a count that changed up to about two ring
+  cycles before the reset is still in its synchronizer and filter, and the
+  core clears its Gray register one cycle into the reset. Reads during the
+  whole reset then return the older count. Release 1.2.2's bench, run on
+  release 1.2.1's RTL, which has the same crossing, saw it with the reset
+  asserted from 3 core cycles before to 10 after a ``tile_done``. The window
+  moves with the phase of the two clocks. The interface manual (section Ring
+  registers) asks for the count at the reset.
+  Release 1.1's ``core_reset`` run accepts any count of the 12 ring cycles
+  before a read, so it does not check this. Release 1.2.2 mends it.
 - The 679 scan links between clock leaves (route-6's count) take a delay cell
   each; ordering the leaves by clock arrival was not tried.
 - The post-route stage routes its delay cells with the clock tree's spacing

@@ -341,3 +341,19 @@ recorded.
      - 2,591
      - 9,325.8
      - ``route-12.rst``
+   * - route-13
+     - 8f9b79b, and with ``eco/rtl.patch`` for releases 1.2.1 and 1.2.2
+     - GDS and whole sign-off, empty work folder, flow files of commit
+       0fd784e: release 1.1 equal to route-10, release 1.2.1 rebuilt, and
+       release 1.2.2 by the count ECO on it, SIGNOFF PASS with every own check
+       passing (a first pass of the count ECO gave a net and a cell one name
+       and failed sign-off's netlist reading)
+     - +27.4 sign-off
+     - 0
+     - +9.7 sign-off
+     - 0
+     - 0; the count ECO in six passes
+     - 63,971
+     - 2,592
+     - 9,328.3
+     - ``route-13.rst``

@@ -10,26 +10,28 @@ beamlet formatter reads, and a 256-bit blanking bus of the west neighbour
 crosses the block in two flop stages. The block is a flat hard macro in the
 ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 
-![routed layout](runs/route-12.png)
+![routed layout](runs/route-13.png)
 
-The routed layout of route-12, the sign-off run of release 1.2.1: release
-1.1's layout with the tone ECO.
+The routed layout of route-13, the sign-off run of release 1.2.2: release
+1.1's layout with the tone ECO and the count ECO.
 
-Release 1.2.1 (commit 617e361, sign-off run route-12 at commit 1d3a0e9) adds a
-`tone` bit that inverts every gray value for negative-tone resist, as a
-functional ECO on release 1.1's routed layout: 160 named cells placed in free
-sites and 16 cells of the post-route hold stage, with no placed cell moved or
-removed and 427 of the start's 64,187 nets routed again. It has release 1.2's
-function and routes the ECO with the clock tree's spacing rules, so the
-coupling between the `clk` and `ring_clk` trees is 0.82 fF (release 1.1:
-1.66, release 1.2: 3.96) and the `clk` pin of its timing models 17.26 fF
-(release 1.1: 17.22, release 1.2: 19.21). The RTL and testbench change is a
-patch in `eco/` applied to a copy; release 1.1's RTL, testbench and flow
-scripts are unchanged, so make rebuilds its database. One clean `make
-signoff` read SIGNOFF PASS for release 1.1 and release 1.2.1 with every own
-check passing, and the release bars on the ECO'd database (`signoff run
-signoff/rast_tone.toml --release`) read SIGNOFF PASS, 31 passed, record 17 of 17. Release 1.2 (commit
-f25b7b0, run route-11) is superseded.
+Release 1.2.2 (the release commit that brings this text, sign-off run route-13 with the flow files
+of commit 0fd784e) mends the crossing of the tile count: a read of
+`tile_count` over the ring during a core reset now returns every `tile_done`
+before the reset, where releases 1.1 to 1.2.1 could miss a tile that completed
+up to about two ring cycles before it. It is a second functional ECO, on
+release 1.2.1's routed layout: 22 named cells placed in free sites and one
+hold buffer of the post-route stage, 17 pins of existing cells moved to new
+nets, no placed cell moved or removed, and 72 nets routed again. It keeps
+release 1.2.1's `tone` bit, which inverts every gray value for negative-tone
+resist. The RTL and testbench changes are patches in `eco/` applied to a copy;
+release 1.1's RTL, testbench and flow scripts are unchanged, so make rebuilds
+its database, then release 1.2.1's, then release 1.2.2's. One run of the steps
+of `make signoff` from an empty work folder read SIGNOFF PASS for release 1.1
+and release 1.2.2 with every own check passing, and the release bars on the
+ECO'd database (`signoff run signoff/rast_tone.toml --release`) read
+SIGNOFF PASS, 31 passed, record 17 of 17. Release 1.2.1 (commit 617e361, run route-12) and release
+1.2 (commit f25b7b0, run route-11) are superseded.
 
 Release 1.1 (commit 41d815b, sign-off run route-10 at commit b23b992)
 takes back the area and power of release 1.0's hold repair: 2,577 hold cells
@@ -39,52 +41,55 @@ the fast corner against the release target of +6 ps. One clean `make
 signoff` read SIGNOFF PASS, with every own check passing, and the release
 bars (`signoff run --release`) read SIGNOFF PASS on its database. An earlier
 issue of release 1.1 (commit 1b3fe81, run route-8) missed the hold target at
-+4.8 ps and is superseded. Release 1.0 (commit 21276c7, run route-6) signed
-off with SIGNOFF PASS. `doc/release.rst` has all five.
++4.8 ps and is superseded. Release 1.1 has the `tile_count` fault that release
+1.2.2 mends, and its bench does not check for it (`doc/release.rst`, Release
+1.1: open items). Release 1.0 (commit 21276c7, run route-6) signed off with
+SIGNOFF PASS. `doc/release.rst` has all six.
 
 ## Targets and results
 
-Figures are those of the sign-off run route-12 (`make signoff` in a clean
-checkout of commit 1d3a0e9), which rebuilt release 1.1 (figures equal to
-route-10's) and signed off release 1.2.1 on the ECO'd database with
-`signoff/rast_tone.toml`, and of the bench and CI on the patched RTL. The
-release 1.1 and 1.2.1 targets are the project's own (`[[goal]]` entries in the
+Figures are those of the sign-off run route-13 (the steps of `make signoff`
+from an empty work folder, with the flow files of commit 0fd784e), which
+rebuilt release 1.1 (figures equal to route-10's) and release 1.2.1 and signed
+off release 1.2.2 on the twice ECO'd database with `signoff/rast_tone.toml`,
+and of the bench and CI on the patched RTL. The
+release 1.1 and 1.2.2 targets are the project's own (`[[goal]]` entries in the
 two configurations and the own checks `hold_cells`, `liberty` and
 `coupling`).
 
-| Target | Limit | Result, release 1.2.1 | From |
+| Target | Limit | Result, release 1.2.2 | From |
 |---|---|---|---|
-| Verdict of the release 1.2.1 configuration | SIGNOFF PASS, `frozen` included, every own check passing | SIGNOFF PASS, 30 passed; every own check passing, `coupling` among them | route-12 |
-| Coupling between the `clk` and `ring_clk` trees | at most release 1.1's (1.66 fF) | 0.82 fF (release 1.2: 3.96 fF) | route-12, own check `coupling` |
-| `clk` pin capacitance of the timing models | within 1% of release 1.1's 17.22 fF (slow) and 17.68 fF (fast) | 17.26 and 17.72 fF (+0.23%) | route-12, own check `coupling` |
-| Equivalence and RTL comparison | ECO'd netlist against the synthesized patched RTL | pass (208 of 28,400 RTL compare points on random cycles) | route-12, sign-off |
-| Cells moved, cells removed | 0 | 0 and 0 (and none resized) | route-12, `frozen` |
-| Cells added | what the change needs, its buffers and hold cells | 176: 160 by the ECO (128 XNORs, 10 scan flip-flops, 8 buffers, 14 gates), 2 buffers and 14 hold cells by the post-route stage | route-12, `runs/route-12.rst` |
-| Nets routed again | at most 641 (1% of 64,187) | 427 (0.67%) | route-12, `frozen` |
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +27.4 ps, every mode and corner | route-12, sign-off |
-| Hold at FF, every mode | ≥ +6 ps | +9.7 ps, `func` and `shift` | route-12, sign-off |
-| Hold cells | ≤ 3,000 | 2,591 (262.6 um²) | route-12, `check_hold_cells.tcl` |
-| Standard-cell area | ≤ 9,400 um² | 9,325.8 um² | route-12, sign-off |
-| Power on the workload | below 77.0 mW | 75.96 mW: clock tree 7.45, registers 10.74, logic 11.82, SRAMs 45.95 (an estimate) | route-12, sign-off |
-| Static IR drop | ≤ 3% per rail | 1.35% on the worse rail (an estimate: SRAMs at their stated full-rate power) | route-12, sign-off |
-| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-12, sign-off |
-| Gate simulation, coverage | pass, ≥ 90% | pass; 99.6% lines, 99.3% branches | route-12, sign-off; CI |
-| Mutants | 26 of 30 and 14 of 20 | 50 of 50 in the default draw, and in the draws of seeds 2 and 3, on both releases' benches | route-12, sign-off; `runs/route-12.rst` |
+| Verdict of the release 1.2.2 configuration | SIGNOFF PASS, `frozen` included, every own check passing | SIGNOFF PASS, 30 passed; every own check passing, `coupling` among them | route-13 |
+| `tile_count` read during a core reset | the count at the reset, within five ring cycles of lateness (interface manual, Ring registers) | met in every read of the bench, with resets from 4 cycles before to 31 cycles after a `tile_done`; release 1.2.1's RTL fails the same run | bench, run `core_reset`; `runs/route-13.rst` |
+| Coupling between the `clk` and `ring_clk` trees | at most release 1.1's (1.66 fF) | 0.79 fF | route-13, own check `coupling` |
+| `clk` pin capacitance of the timing models | within 1% of release 1.1's 17.22 fF (slow) and 17.68 fF (fast) | 17.29 and 17.75 fF (+0.45%) | route-13, own check `coupling` |
+| Equivalence and RTL comparison | ECO'd netlist against the synthesized patched RTL | pass (110 of 28,406 RTL compare points on random cycles) | route-13, sign-off |
+| Cells moved, cells removed | 0 | 0 and 0 (and none resized) | route-13, `frozen` |
+| Cells added | what the change needs, its buffers and hold cells | 199 against release 1.1: the tone ECO's 160 and its post-route stage's 16, and the count ECO's 22 (2 scan flip-flops, 16 AO21 holds, 4 gates) and its post-route stage's 1 | route-13, `runs/route-13.rst` |
+| Nets routed again | at most 641 (1% of 64,187) | 507 (0.79%) against release 1.1 | route-13, `frozen` |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps, WNS ≥ 0 | +27.4 ps, every mode and corner | route-13, sign-off |
+| Hold at FF, every mode | ≥ +6 ps | +9.7 ps, `func` and `shift` | route-13, sign-off |
+| Hold cells | ≤ 3,000 | 2,592 (262.7 um²) | route-13, `check_hold_cells.tcl` |
+| Standard-cell area | ≤ 9,400 um² | 9,328.3 um² | route-13, sign-off |
+| Power on the workload | below 77.0 mW | 75.96 mW: clock tree 7.45, registers 10.74, logic 11.82, SRAMs 45.95 (an estimate) | route-13, sign-off |
+| Static IR drop | ≤ 3% per rail | 1.35% on the worse rail (an estimate: SRAMs at their stated full-rate power) | route-13, sign-off |
+| DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-13, sign-off |
+| Gate simulation, coverage | pass, ≥ 90% | pass; 99.6% lines, 99.3% branches | route-13, sign-off; CI |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 in the default draw on both releases' benches | route-13, sign-off; CI |
 | Throughput, workload tile (6,144 edges) | ≤ 6,200 cycles between `tile_done` | 6,156 cycles, at tone 0 and tone 1 | bench, runs `workload` and `tone_workload` |
 | Passthrough latency | exactly 2 cycles | 2 cycles | same runs |
 | Edge-bin read to tile-buffer write | ≤ 11 cycles | 11 cycles: the XOR sits before the word register, and no stage is added | `handoff/latency_record.csv`, RTL assertion |
-| Hand-off LEF | equal to release 1.1's | equal, byte for byte | route-12, `rebuilt` |
-| Timing models | rebuilt, never optimistic | `handoff/release-1.2.1/`; all 4,398 arcs 0.005 to 0.015 ps on the safe side of STA | route-12, own check `liberty` |
-| ECO stage time | measured from the start database | 44 minutes from the patched synthesis to the finished ECO'd database (ECO 18.8, post-route stage 20.0, finish 4.9), against 97 minutes for the full build, at 12 threads on a 15-core machine | route-12 |
-| Cells | about 52,000 planned | 59,586 synthesized for the patched RTL (the specification plans about 59,000); 63,948 routed | route-12 |
-| Outline | 2:1, long side west–east | 226.80 x 113.40 um, unchanged | route-12, `frozen` |
-| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-12, `check_floorplan.tcl` |
-| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,948 cells) | route-12 |
-| Largest functional fanout | ≤ 24 sinks | 24 | route-12 |
-| Replicas | listed in the clone record, ≤ 24 sinks a copy | 7 groups, the 8 tone copies at 16 sinks each | route-12, `clones` |
-| Scan shift | every chain flushes | 9,136 flip-flops in 8 chains, lengths equal to the ECO's chain list | route-12, `scan_shift` |
-| Port budgets | fill 425, tile 470, fmt 510/470, pass 375 ps, ring 4 ns | met | route-12, sign-off |
-| Clock port skew, `clk` | ≤ 47 ps over the port registers | 24.2 ps at SS | route-12, sign-off |
+| Hand-off LEF | equal to release 1.1's | equal, byte for byte | route-13, `rebuilt` |
+| Timing models | rebuilt, never optimistic | `handoff/release-1.2.2/`; all 4,398 arcs 0.005 to 0.015 ps on the safe side of STA | route-13, own check `liberty` |
+| ECO stage time | measured from the start database | count ECO 12.7 minutes, post-route stage 13.7, finish 3.1 (30 minutes, beside a sign-off run at 4 threads); the tone ECO before it 33 minutes; release 1.1's build with its views 79 minutes; 12 threads on a 15-core machine | route-13 |
+| Cells | about 52,000 planned | 59,643 synthesized for the patched RTL (the specification plans about 59,000); 63,971 routed | route-13 |
+| Outline | 2:1, long side west–east | 226.80 x 113.40 um, unchanged | route-13, `frozen` |
+| Row strips beside macros | ≥ 14 um | 14.28 um, 8 of 8 floorplan targets | route-13, `check_floorplan.tcl` |
+| SLVT share | ≤ 28% of cells | 0.4% (225 of 63,971 cells) | route-13 |
+| Largest functional fanout | ≤ 24 sinks | 24 | route-13 |
+| Replicas | listed in the clone record, ≤ 24 sinks a copy | 7 groups, the 8 tone copies at 16 sinks each | route-13, `clones` |
+| Scan shift | every chain flushes | 9,138 flip-flops in 8 chains, lengths equal to the ECO's chain list | route-13, `scan_shift` |
+| Clock port skew, `clk` | ≤ 47 ps over the port registers | 24.2 ps at SS | route-13, sign-off |
 
 Figures that rest on the SRAM macros' typical-only timing and power are
 estimates.
@@ -137,12 +142,20 @@ Closed:
   catches every survivor of the mutant draws of seeds 2 and 3, and one clean
   `make signoff` (route-12) read SIGNOFF PASS for releases 1.1 and 1.2.1 with
   every own check passing (`runs/eco-9.rst`, `runs/route-12.rst`).
+- Release 1.2.2: the crossing of `tile_count` mended in the patched RTL
+  (`eco/rtl.patch`), the bench's check of reads during a core reset narrowed
+  to the count at the reset with a sweep of resets around a `tile_done`
+  (`eco/tb.patch`), the count ECO on release 1.2.1's routed database
+  (`flow/count_eco.tcl`, with the procedures both ECOs share in
+  `flow/eco_lib.tcl`), and one run of the steps of `make signoff` (route-13)
+  that read SIGNOFF PASS for releases 1.1 and 1.2.2 with every own check
+  passing (`runs/route-13.rst`).
 
 Open, and known weaknesses:
 - The post-route stage is release 1.1's script and takes every clock tree
-  rule off before its routing, so the 12 clock nets that its router moves
-  after the release 1.2.1 ECO (by at most 4.8 um, route-12) are routed
-  without one. The shadow bit's `ring_clk` leaf still runs beside the `clk`
+  rule off before its routing, so the clock nets that its router moves after
+  each ECO (12 `clk` nets by at most 4.8 um after the tone ECO, route-12) are
+  routed without one. The shadow bit's `ring_clk` leaf still runs beside the `clk`
   root for 4.5 um, three M4 tracks from it (0.27 fF). Crosstalk between the
   two clocks is not analysed; the targets are on capacitance.
 - The scan chains are stitched by clock leaf, and the 679 links that cross
@@ -152,24 +165,33 @@ Open, and known weaknesses:
   chains across the die and was not tried.
 - The post-route stage routes its few delay cells only with the clock tree's
   spacing rule taken off the clock nets, whose wires keep the spacing that
-  the full routing gave them. The release 1.2.1 ECO gives the clock nets that
-  it routes again the tree's rule and the two clock port nets its spacing on
-  M4 to M7 (332 nets, seven passes to no violation, `runs/eco-9.rst`).
-- The release 1.2.1 ECO stitches each new flip-flop ahead of the nearest
-  register of a chain of its clock, on a clock leaf that is not that
-  register's, so the post-route stage adds 14 hold buffers on those scan
-  links. The active tone's output reaches the inverter placed among the word
+  the full routing gave them. Both ECOs give the clock nets that they route
+  again the tree's rule and the two clock port nets its spacing on M4 to M7
+  (the tone ECO: 332 nets, seven passes to no violation, `runs/eco-9.rst`;
+  the count ECO: 66 nets, six passes, `runs/route-13.rst`).
+- The ECOs stitch each new flip-flop ahead of the nearest register of a
+  chain of its clock, on a clock leaf that is not that register's, so the
+  post-route stage adds 14 hold buffers on the tone ECO's scan links and 1
+  on the count ECO's. The active tone's output reaches the inverter placed among the word
   registers through two buffers that the same stage adds.
-- Release 1.2.1's timing models are held to STA on the ECO's database by
+- Release 1.2.2's timing models are held to STA on the ECO'd database by
   `scripts/liberty_compare.tcl` (own check `liberty`); signoff's `rebuilt`
-  check of release 1.2.1 compares only the LEF abstract, with release 1.1's.
+  check of release 1.2.2 compares only the LEF abstract, with release 1.1's.
+- Release 1.1 keeps the `tile_count` fault that release 1.2.2 mends, and its
+  `core_reset` run accepts any count of the 12 ring cycles before a read, so
+  it does not check the rule. The release 1.2.2 bench checks reads outside a
+  core reset against the same 12-cycle window, wider than the five cycles of
+  the interface manual, and runs at 16 lanes only.
+- The count ECO finds the Gray register's gates and the ring copy's enable by
+  their structure in release 1.1's netlist and stops where it differs. It has
+  run on one database.
 - Mutants: in the default draw no mutant falls in the tone logic; the tone
   runs were instead seen failing on seven broken copies of the patched RTL
   (`runs/tone-eco.rst`, Bench), which are not kept. A few mutants are caught
   as hung runs rather than failing ones, and which depends on the machine's
   load (`runs/route-12.rst`).
-- signoff's RTL comparison rests 199 of 28,370 compare points (208 of 28,400
-  in release 1.2.1; lane stage registers and profile coverage bits) on 20,000
+- signoff's RTL comparison rests 199 of 28,370 compare points (110 of 28,406
+  in release 1.2.2; lane stage registers and profile coverage bits) on 20,000
   random cycles rather than a proof, and
   equivalence and RTL comparison hold `scan_en` and `test_mode` at 0. The own
   check `scan_shift` shifts a pattern through every chain of the routed
@@ -187,19 +209,19 @@ applicable).
 
 | File | Contents | Built by |
 |---|---|---|
-| `handoff/rast.lef` | LEF abstract of the routed block, releases 1.1 and 1.2.1 | `make views` |
+| `handoff/rast.lef` | LEF abstract of the routed block, releases 1.1 and 1.2.2 | `make views` |
 | `handoff/rast_slow.lib`, `handoff/rast_fast.lib` | release 1.1's timing models at SS and FF, each written in a run of its own | `make views` |
-| `handoff/release-1.2.1/rast_slow.lib`, `rast_fast.lib` | release 1.2.1's timing models, from route-12 | `make tone-views` |
-| `handoff/rast_pin_order.csv` | west and east edge pins in order, releases 1.1 and 1.2.1 | `make handoff/rast_pin_order.csv` |
+| `handoff/release-1.2.2/rast_slow.lib`, `rast_fast.lib` | release 1.2.2's timing models, from route-13 | `make count-views` |
+| `handoff/rast_pin_order.csv` | west and east edge pins in order, releases 1.1 and 1.2.2 | `make handoff/rast_pin_order.csv` |
 | `handoff/clone_record.csv` | each register copied to cut its fanout, release 1.1 | `make clone-record` |
-| `handoff/release-1.2.1/clone_record.csv` | the same with the tone copies, from route-12's final database | `make tone-clone-record` |
-| `handoff/latency_record.csv` | measured latencies, releases 1.1 and 1.2.1 | `make latency-record` |
+| `handoff/release-1.2.2/clone_record.csv` | the same with the tone copies, from route-13's final database | `make count-clone-record` |
+| `handoff/latency_record.csv` | measured latencies, releases 1.1 and 1.2.2 | `make latency-record` |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, scan, passthrough, drop, Liberty comparison | `make integration-figures` for its figures |
 
 `make views` also writes the GDS, the netlist, the SPEF and the constraints
-of both modes under `build/`, and `make tone-views` the same of release 1.2
-under `build/tone/`. signoff holds the committed LEF and release 1.1's Liberty
-equal to the rebuilt ones (`rebuilt`), release 1.2.1's configuration holds its
+of both modes under `build/`, and `make count-views` the same of release
+1.2.2 under `build/count/`. signoff holds the committed LEF and release 1.1's Liberty
+equal to the rebuilt ones (`rebuilt`), release 1.2.2's configuration holds its
 rebuilt LEF equal to release 1.1's, and CI holds the committed LEF to the pin
 rules and the pin order (`scripts/check_pins.py`).
 
@@ -214,10 +236,11 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `make ci` | the test command (`scripts/ci.sh`), below |
 | `make sim` | the bench runs on the RTL, through `signoff run --only design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs change |
-| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks; then the release 1.2.1 ECO on that database, its views, and `signoff run signoff/rast_tone.toml` whole with its own checks (203 minutes at 12 threads on a 15-core, 47 GB machine, route-12: 97 to release 1.1's GDS, 20 for its views and sign-off, 64 for the ECO through release 1.2.1's views, 23 for its sign-off) |
-| `make eco-copy` | the release 1.2.1 copy of the RTL and testbench in `build/eco`, with the patches of `eco/` applied |
+| `make signoff` | every stage to GDS and the views, then `signoff run signoff/rast.toml` whole and the own checks; then the release 1.2.1 ECO on that database, the release 1.2.2 ECO on its result, release 1.2.2's views, and `signoff run signoff/rast_tone.toml` whole with its own checks. route-13 ran these steps at 12 threads on a 15-core, 47 GB machine with release 1.1's sign-off beside the ECOs: 79 minutes to release 1.1's views, 33 for the tone ECO to its finish, 30 for the count ECO to its finish, 9 for the views and 18 for the sign-off |
+| `make eco-copy` | the release 1.2.2 copy of the RTL and testbench in `build/eco`, with the patches of `eco/` applied |
 | `make tone` | the release 1.2.1 ECO and its finish in `build/tone`, from release 1.1's routed database |
-| `make tone-views`, `make tone-clone-record` | the release 1.2.1 timing models and clone record in `handoff/release-1.2.1/` |
+| `make count` | the release 1.2.2 ECO and its finish in `build/count`, from release 1.2.1's routed database |
+| `make count-views`, `make count-clone-record` | the release 1.2.2 timing models and clone record in `handoff/release-1.2.2/` |
 | `make views` | the hand-off views of the final layout |
 | `make integration-figures` | clock latency and skew, and the Liberty models against STA, on the routed database |
 | `make latency-record`, `make clone-record` | the hand-off records |
@@ -243,7 +266,7 @@ passing; the table gives its step times.
 | function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 0 |
 | function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 94 |
 | function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 1 |
-| function | `eco_copy` | the release 1.2.1 copy of the RTL and testbench (`make eco-copy`) | 0 |
+| function | `eco_copy` | the release 1.2.2 copy of the RTL and testbench (`make eco-copy`) | 0 |
 | function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 152 |
 | function | `tone_xcheck` | the four-state simulation of the patched RTL | 1 |
 | flow | `place` | synthesis, floorplan and placement (`make place`) | 987 |
@@ -255,7 +278,7 @@ passing; the table gives its step times.
 | flow | `vt` | the SLVT share | 0 |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table). The
-figures above come from route-12 at commit 1d3a0e9, whose record is
-`runs/route-12.rst` (the ECO's runs are in `runs/tone-eco.rst` and
-`runs/eco-9.rst`), and `runs/signoff.csv` holds the sign-off figures of both
-configurations.
+figures above come from route-13 with the flow files of commit 0fd784e,
+whose record is `runs/route-13.rst` (the tone ECO's runs are in
+`runs/tone-eco.rst` and `runs/eco-9.rst`), and `runs/signoff.csv` holds the
+sign-off figures of both configurations.
