@@ -51,7 +51,7 @@ since a tag does not travel with a branch that is handed over.
        19.21 to 17.26 fF (release 1.1: 17.22); bench checks that catch every
        survivor of the mutant draws of seeds 2 and 3
    * - 1.2.2
-     - the commit that brings this note
+     - 5d02001
      - route-13, the flow files of 0fd784e
      - SIGNOFF PASS, every own check passing; ``--release`` SIGNOFF PASS
      - release 1.2.1's function with the crossing of ``tile_count`` mended, so
@@ -103,7 +103,8 @@ cycles before to 31 cycles after a ``tile_done``, and failed on release
        database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
        holds the run's figures equal to ``runs/signoff.csv`` (17 of 17)
    * - release commit
-     - the commit that brings this note; after 0fd784e only the documents, ``runs/`` (with
+     - 5d02001; this note names it from the next commit. After 0fd784e only
+       the documents, ``runs/`` (with
        ``runs/signoff.csv``, which the run's ``--record`` wrote) and the views
        and clone record in ``handoff/release-1.2.2/`` changed, and no file
        that the flow or signoff reads

@@ -17,14 +17,15 @@ machine, at 12 threads, in the steps of ``make signoff``:
 The first pass of step 3 (flow files of commit f8feaf6) ended at 04:00 with a
 database that sign-off could not read, below. The second pass, with the flow
 files of commit 0fd784e, redid the count ECO and what follows it from 04:02
-to 04:41, and step 4 ran from 04:41 to 05:05. No file that the run read
+to 04:41, and step 4 ran from 04:41 to 04:58. No file that the run read
 changed after 0fd784e.
 
 Release 1.1, the start
 ----------------------
 
-Synthesis ended at 01:38, the tree at 01:43, detailed routing at 02:21, the
-post-route stage at 02:38 and the views at 02:48. Release 1.1's sign-off
+Synthesis ended at 01:32, placement at 01:37, the tree at 01:39, detailed
+routing at 02:21, the post-route stage at 02:35, finish at 02:37 and the views
+at 02:48. Two bench runs and two patched syntheses ran beside it. Release 1.1's sign-off
 read::
 
     SIGNOFF PASS rast: 29 passed; not applicable: frozen, antenna, levels, faults, record
@@ -137,7 +138,7 @@ coupling. ``frozen`` compares the final database with release 1.1's, so its
 figures count both ECOs: 199 cells added, none moved, removed or resized, 507
 of 64,187 nets routed again (limit 641). The release bars on the ECO'd
 database (``signoff run signoff/rast_tone.toml -D flow=build/count
---release``, 05:00 to 05:12) read::
+--release``, 04:59 to 05:12) read::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rast_tone: 31 passed; not applicable: antenna, levels, faults

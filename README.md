@@ -15,7 +15,7 @@ ASAP7 PDK at 1.0625 GHz (941 ps at the slow corner), with six SRAM macros.
 The routed layout of route-13, the sign-off run of release 1.2.2: release
 1.1's layout with the tone ECO and the count ECO.
 
-Release 1.2.2 (the release commit that brings this text, sign-off run route-13 with the flow files
+Release 1.2.2 (commit 5d02001, sign-off run route-13 with the flow files
 of commit 0fd784e) mends the crossing of the tile count: a read of
 `tile_count` over the ring during a core reset now returns every `tile_done`
 before the reset, where releases 1.1 to 1.2.1 could miss a tile that completed
@@ -255,27 +255,27 @@ KLayout, Python 3 with NumPy. `build/` holds every generated file.
 | `scripts/clock_wire_diff.tcl BEFORE.odb AFTER.odb OUT.csv` | the clock nets whose wires differ between two databases |
 
 `make ci` runs two groups side by side, each with half the cores. A clean run
-of commit 617e361 from an empty home folder on this 15-core machine, with
-nothing else running, took 18 minutes (1,057 s), every one of its 15 steps
+of commit 5d02001 from an empty home folder on this 15-core machine, with
+nothing else running, took 12 minutes (712 s), every one of its 15 steps
 passing; the table gives its step times.
 
 | Group | Step | What it checks | Seconds |
 |---|---|---|---|
-| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 154 |
+| function | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 92 |
 | function | `model` | the reference model's self-checks | 2 |
-| function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 0 |
-| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 94 |
+| function | `xcheck` | four-state simulation of the RTL: outputs known from eight edges into reset, and a tile completes | 1 |
+| function | `latency` | the latency record measured again and compared with `handoff/latency_record.csv` | 90 |
 | function | `pins` | the pin check on `handoff/rast.lef`, and its bad cases | 1 |
 | function | `eco_copy` | the release 1.2.2 copy of the RTL and testbench (`make eco-copy`) | 0 |
-| function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 152 |
+| function | `tone_function` | `signoff run signoff/rast_tone.toml --only design,bench,coverage,mutants` on that copy | 137 |
 | function | `tone_xcheck` | the four-state simulation of the patched RTL | 1 |
-| flow | `place` | synthesis, floorplan and placement (`make place`) | 987 |
-| flow | `early` | `signoff run --early` on the placed database | 61 |
-| flow | `floorplan` | the floorplan targets (`scripts/check_floorplan.tcl`) | 3 |
+| flow | `place` | synthesis, floorplan and placement (`make place`) | 654 |
+| flow | `early` | `signoff run --early` on the placed database | 50 |
+| flow | `floorplan` | the floorplan targets (`scripts/check_floorplan.tcl`) | 2 |
 | flow | `fanout` | the largest functional fanout | 3 |
 | flow | `clones` | the clone check on the placed database, and its bad cases | 2 |
-| flow | `netlist` | the placed netlist written | 1 |
-| flow | `vt` | the SLVT share | 0 |
+| flow | `netlist` | the placed netlist written | 0 |
+| flow | `vt` | the SLVT share | 1 |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table). The
 figures above come from route-13 with the flow files of commit 0fd784e,
