@@ -106,12 +106,14 @@ answers and run route-13 covers.
        agree. From release 1.2.2 the Gray register holds the count through a
        core reset and clears after it, and the copy freezes only after a ring
        reset that ends during a core reset.
-     - ``core_reset`` of release 1.2.2 (every read against the count at most
-       five ring cycles before it, reads during a reset against the count at
-       the reset, resets from 4 cycles before to 31 cycles after a
-       ``tile_done``, power-up, and a ring reset inside a core reset).
-       Release 1.1's ``core_reset`` accepts any count of the 12 ring cycles
-       before a read, so it does not check the rule.
+     - Release 1.2.2's bench holds every read to the count at most five ring
+       cycles before it, with 0 in its place only during a core reset that a
+       ring reset overlaps. ``core_reset`` reads it during and after resets
+       from 4 cycles before to 31 cycles after a ``tile_done``, at power-up
+       and with a ring reset inside a core reset, and ``ring_reset`` at the
+       first edge that takes a packet after each ring reset. Release 1.1's
+       bench accepts any count of the 12 ring cycles before a read, so it
+       does not check the rule.
    * - 11
      - With 8 lanes the first pass's gray values wait for the second pass.
      - minor

@@ -522,8 +522,8 @@ edges ``A`` and ``B`` of section Resets:
   the same lateness until a tile completes.
 - At power-up, with both resets asserted, reads during the core reset return
   0.
-- When a ring reset overlaps a core reset, a read during the core reset
-  returns 0 or the count from before it.
+- When a ring reset, counted up to its edge ``B``, overlaps a core reset, a
+  read during the core reset returns 0 or the count from before it.
 
 Resets
 ------

@@ -76,7 +76,10 @@ functional ECO on release 1.2.1's routed database (specification, section
 Release 1.2.2 as a second ECO). The testbench of the patched copy checks every
 read during a core reset against the count at the reset, with resets from 4
 cycles before to 31 cycles after a ``tile_done``, and failed on release
-1.2.1's RTL (``runs/route-13.rst``, Bench).
+1.2.1's RTL (``runs/route-13.rst``, Bench). After route-13 the bench was
+narrowed further, without a change to the design: every read is held to the
+count at most five ring cycles before it, and ``ring_reset`` reads the count
+at the first edge after each ring reset (``runs/count-check.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +101,11 @@ cycles before to 31 cycles after a ``tile_done``, and failed on release
        floorplan, scan_shift, pins, clones, hold_cells, liberty, coupling).
        Release 1.1 on the rebuilt start: SIGNOFF PASS, 29 passed, every own
        check passing, its views equal to the committed ones
+   * - bench after the release
+     - count-check: the narrowed bench on the release's RTL and on route-13's
+       netlists, bench 16 of 16, coverage 99.56% of lines, mutants 30 of 30
+       and 20 of 20 in the default draw and those of seeds 2 and 3, gatesim
+       24 of 24 (``runs/count-check.rst``)
    * - release bars
      - ``signoff run signoff/rast_tone.toml --release`` on route-13's ECO'd
        database: SIGNOFF PASS, 31 checks passed, nothing open; ``record``
@@ -135,10 +143,6 @@ Release 1.2.2: open items
 The open items of release 1.2.1 stand, except the ``tile_count`` fault of
 release 1.1, which this release mends. In addition:
 
-- The bench checks reads of ``tile_count`` outside a core reset against any
-  count of the 12 ring cycles before the read, wider than the five ring
-  cycles of the interface manual. Its allowance for a read of 0 just after a
-  ring reset also covers a core reset that starts right after one.
 - A read sampled in the few ring cycles after a core reset ends may return
   the count from before the reset, by the five-cycle lateness; the bench
   rejects an older count once a read has returned 0.
@@ -146,6 +150,9 @@ release 1.1, which this release mends. In addition:
   their structure in release 1.1's netlist and stop when it differs; they
   have run on this one database.
 - The bench runs at 16 lanes only, since ``LANES`` is a package parameter.
+- The simulated synchronizers always settle at the second edge, so a ring
+  copy one ring cycle later than the design still passes the bench's
+  five-cycle check (``runs/count-check.rst``).
 
 Release 1.2.1: design and sign-off
 ----------------------------------

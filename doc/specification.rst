@@ -921,7 +921,11 @@ drives the ports from the interface manual alone and compares every
 formatter beat with the model's word. In every run it also checks the
 valid/ready rules of both ports, the ring's response one ring cycle after
 each packet, ``pass_out`` two cycles after ``pass_in``, and the status flags
-and tile count read over the ring. It checks that ``fmt_valid`` is low at no
+and tile count read over the ring. In release 1.2.2 every read of
+``tile_count`` must return a count of the five ring cycles before the edge
+that samples it, or 0 during a core reset that a ring reset overlaps, where
+release 1.1's bench accepts any count of the 12 ring cycles before a read.
+It checks that ``fmt_valid`` is low at no
 more than three successive edges with ``fmt_ready`` high once a finished tile
 has waited 16 cycles, counted from its ``tile_done`` or from beat 511 of the
 previous tile, whichever is later. The 16 cycles leave room for the delay of
@@ -960,15 +964,14 @@ plusargs entries of ``design.json``:
    * - ``core_reset``
      - core resets at random phases in mid-traffic, a reset low across a
        single edge, the first access after each reset, and ``tile_count``
-       during and after the resets. In release 1.2.2 every read during a
-       reset must return the count at the reset within the lateness of the
-       interface manual (section Ring registers), with resets from 4 cycles
-       before to 31 cycles after a ``tile_done``, at power-up and with a ring
-       reset inside a core reset. Release 1.1's run accepts any count of the 12
-       ring cycles before a read.
+       during and after the resets. In release 1.2.2 the resets fall from 4
+       cycles before to 31 cycles after a ``tile_done``, and the count is also
+       read at power-up and with a ring reset inside a core reset.
    * - ``ring_reset``
-     - ring resets in mid-traffic and the first packet after each; at the end,
-       test mode with traffic and a ring reset straight from its pin
+     - ring resets in mid-traffic and the first packet after each, which in
+       release 1.2.2 includes a ``tile_count`` read at the first edge that
+       takes a packet; at the end, test mode with traffic and a ring reset
+       straight from its pin
    * - ``reset_commit``
      - core resets at offsets inside a commit, and a commit made during a
        core reset

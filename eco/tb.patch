@@ -89,7 +89,18 @@
    end
  
    // ring
-@@ -872,8 +911,13 @@
+@@ -863,19 +902,24 @@
+   logic [31:0] ring_fall_data = '0;
+   bit ring_reset_packet = 1'b0;
+   logic [31:0] ring_reset_data = '0;
++  bit ring_release_packet = 1'b0;
++  logic [31:0] ring_release_data = '0;
+   bit ring_mark_commit = 1'b0;
+   real ring_commit_time = 0.0;
+   bit ring_direct_low = 1'b0;
+ 
+   // expected tile count and status
+-  int count_history [0:63];
    int core_ring_low = 0;
    int core_ring_high = 0;
    bit core_reset_period = 1'b0;
@@ -103,8 +114,10 @@
 +  int count_clear_edge = SATURATE;
 +  bit count_ring_overlap = 1'b0;
    bit count_zero_seen = 1'b0;
-   int ring_release_edge = -100;
+-  int ring_release_edge = -100;
  
+   function automatic logic [31:0] ring_packet(input bit write, input int hop, input logic [5:0] address,
+                                               input bit response, input bit refused, input logic [3:0] zero,
 @@ -889,7 +933,7 @@
      if (address == REG_RADIUS)
        return 16'h01FF;
@@ -114,10 +127,12 @@
      if (address == REG_COMMIT)
        return 16'h0001;
      if (address == REG_STATUS)
-@@ -903,12 +947,38 @@
-     return value >= (low % 65536) && value <= (high % 65536);
+@@ -899,16 +943,36 @@
+     return 16'h0000;
    endfunction
  
+-  function automatic bit count_in_window(input int value, input int low, input int high);
+-    return value >= (low % 65536) && value <= (high % 65536);
 +  function automatic bit count_recent(input int value, input int first_edge, input int last_edge);
 +    for (int edge_index = first_edge; edge_index <= last_edge; edge_index++)
 +      if (value == count_early_history[edge_index & 63] || value == count_late_history[edge_index & 63])
@@ -140,23 +155,26 @@
 +    for (int i = 1; i < values.size(); i++)
 +      text = {text, (i == values.size() - 1) ? " or " : ", ", $sformatf("%0d", values[i])};
 +    return text;
-+  endfunction
-+
+   endfunction
+ 
    function automatic void check_taken(input logic [31:0] packet, input logic [31:0] reply, input int sample_edge);
      logic [5:0] address;
      logic [15:0] value;
      bit after_commit;
-     int low;
-     int high;
+-    int low;
+-    int high;
 +    int first;
 +    bit cleared_copy;
      address = packet[27:22];
      value = reply[15:0];
      after_commit = (sample_edge == commit_edge + 1);
-@@ -943,19 +1013,20 @@
-         low = count_history[(sample_edge - WINDOW) & 63];
-         high = count_history[(sample_edge + 2) & 63];
-         if (core_reset_period) begin
+@@ -940,26 +1004,23 @@
+         if (core_ring_high > WINDOW && core_up && value[3] !== 1'b0)
+           fail($sformatf("status read long after the core reset ended returned %h with core_in_reset set", value));
+       end else if (address == REG_COUNT) begin
+-        low = count_history[(sample_edge - WINDOW) & 63];
+-        high = count_history[(sample_edge + 2) & 63];
+-        if (core_reset_period) begin
 -          if (count_at_reset > old_count_high)
 -            old_count_high = count_at_reset;
 -          // the ring holds its copy over the reset, so only the count from before it is read
@@ -164,29 +182,37 @@
 -            fail($sformatf("tile_count read during a core reset returned %0d, expected the count before the reset (%0d to %0d)",
 -                           value, old_count_low, old_count_high));
 -          end else if (value == 0) begin
-+          // once 0 has been read after the reset, a count from before it may not come back
-+          first = sample_edge - COUNT_LATENESS;
-+          if (count_zero_seen && first < count_clear_edge)
-+            first = count_clear_edge;
-+          cleared_copy = (count_ring_overlap && sample_edge < count_clear_edge) || ring_edge - ring_release_edge <= WINDOW;
-+          if (!count_recent(int'(value), first, sample_edge) && !(value == 0 && cleared_copy)) begin
-+            if (sample_edge < count_clear_edge)
-+              fail($sformatf("tile_count read sampled %0d ring cycles into a core reset returned %0d, expected %s",
-+                             sample_edge - count_fall_edge, value, count_choices(first, sample_edge, cleared_copy)));
-+            else
-+              fail($sformatf("tile_count read sampled %0d ring cycles after a core reset cleared the count returned %0d, expected %s",
-+                             sample_edge - count_clear_edge, value, count_choices(first, sample_edge, cleared_copy)));
-+          end else if (value == 0 && sample_edge >= count_clear_edge) begin
-             count_zero_seen = 1'b1;
+-            count_zero_seen = 1'b1;
 -          end else if (count_zero_seen) begin
 -            fail($sformatf("tile_count read during or after a core reset returned %0d after it had returned 0", value));
 -          end else if (!count_in_window(int'(value), old_count_low, old_count_high)) begin
 -            fail($sformatf("tile_count read during or after a core reset returned %0d, expected 0 or the count before the reset (%0d to %0d)",
 -                           value, old_count_low, old_count_high));
-           end
-         end else if (!count_in_window(int'(value), low, high) &&
-                      !(value == 0 && ring_edge - ring_release_edge <= WINDOW)) begin
-@@ -1000,22 +1071,34 @@
+-          end
+-        end else if (!count_in_window(int'(value), low, high) &&
+-                     !(value == 0 && ring_edge - ring_release_edge <= WINDOW)) begin
+-          fail($sformatf("tile_count read returned %0d, expected %0d to %0d", value, low, high));
++        // once 0 has been read after a core reset, a count from before it may not come back
++        first = sample_edge - COUNT_LATENESS;
++        if (core_reset_period && count_zero_seen && first < count_clear_edge)
++          first = count_clear_edge;
++        cleared_copy = core_reset_period && count_ring_overlap && sample_edge < count_clear_edge;
++        if (!count_recent(int'(value), first, sample_edge) && !(value == 0 && cleared_copy)) begin
++          if (!core_reset_period)
++            fail($sformatf("tile_count read returned %0d, expected %s",
++                           value, count_choices(first, sample_edge, 1'b0)));
++          else if (sample_edge < count_clear_edge)
++            fail($sformatf("tile_count read sampled %0d ring cycles into a core reset returned %0d, expected %s",
++                           sample_edge - count_fall_edge, value, count_choices(first, sample_edge, cleared_copy)));
++          else
++            fail($sformatf("tile_count read sampled %0d ring cycles after a core reset cleared the count returned %0d, expected %s",
++                           sample_edge - count_clear_edge, value, count_choices(first, sample_edge, cleared_copy)));
++        end else if (core_reset_period && value == 0 && sample_edge >= count_clear_edge) begin
++          count_zero_seen = 1'b1;
+         end
+       end
+       return;
+@@ -1000,28 +1061,37 @@
  
      // core reset seen by the ring
      if (!rst_n) begin
@@ -205,7 +231,7 @@
 -      if (core_ring_high > WINDOW)
 -        core_reset_period = 1'b0;
      end
-     count_history[ring_edge & 63] = dones % 65536;
+-    count_history[ring_edge & 63] = dones % 65536;
 +
 +    // reads from the start of a core reset until the count has been 0 for a while
 +    count_early_history[ring_edge & 63] = count_early;
@@ -229,7 +255,25 @@
      if (n == 5) begin
        idle_known = 1'b1;
        commit_edge = -10;
-@@ -1442,10 +1525,15 @@
+     end
+-    if (m == 5)
+-      ring_release_edge = ring_edge;
+ 
+     // class of what the node samples now (0 must leave, 1 may leave, 2 must be dropped)
+     slot = ring_edge & 7;
+@@ -1103,6 +1173,11 @@
+       ring_in_data <= ring_reset_data;
+       ring_in_seq <= -1;
+       ring_reset_packet = 1'b0;
++    end else if (ring_release_packet && m == 3) begin
++      ring_in_valid <= 1'b1;
++      ring_in_data <= ring_release_data;
++      ring_in_seq <= -1;
++      ring_release_packet = 1'b0;
+     end else if (ring_send_data.size() > 0 && (n == 0 || n >= 2)) begin
+       packet = ring_send_data.pop_front();
+       ring_in_valid <= 1'b1;
+@@ -1442,10 +1517,15 @@
  
    task automatic run_cases(input string names [$], input int outstanding, input bit serial,
                             input bit swap_first, input int gap, input int ready);
@@ -246,7 +290,7 @@
      foreach (names[i]) begin
        if (i > 0)
          quiet_core_reset();
-@@ -1768,12 +1856,167 @@
+@@ -1768,12 +1848,167 @@
      end
    endtask
  
@@ -415,7 +459,7 @@
      load_case(0, "edges", ok);
      if (!ok)
        return;
-@@ -1879,6 +2122,8 @@
+@@ -1879,6 +2114,8 @@
        check_status(3'b000, $sformatf("short core reset %0d", pass));
        check_count($sformatf("short core reset %0d", pass));
      end
@@ -424,7 +468,18 @@
    endtask
  
    // ring traffic with every kind of packet, only reads where the node takes it
-@@ -2118,6 +2363,240 @@
+@@ -1965,6 +2202,10 @@
+           ring_fall_packet = 1'b1;
+           ring_reset_data = ring_packet(1'b1, 0, 6'(pass + 2), 1'b0, 1'b0, 4'h0, kept[pass + 2] ^ 16'h002A);
+           ring_reset_packet = 1'b1;
++          // the node takes this read at the first edge that it can after the reset, where the
++          // count copy must already hold the count again
++          ring_release_data = ring_packet(1'b0, 0, REG_COUNT, 1'b0, 1'b0, 4'h0, 16'h0);
++          ring_release_packet = 1'b1;
+           ring_reset_pulse(pick(8, 20));
+           wait_ring(8);
+           ring_read(6'(pass), value);
+@@ -2118,6 +2359,240 @@
      check_count("commits and resets");
    endtask
  
@@ -665,7 +720,7 @@
    // watchdog
    initial begin
      #(2000000.0);
-@@ -2127,6 +2606,7 @@
+@@ -2127,6 +2602,7 @@
  
    initial begin
      longint unsigned seed_value;
@@ -673,20 +728,20 @@
      void'($value$plusargs("test=%s", test_name));
      if (!$value$plusargs("seed=%d", seed_value))
        seed_value = 1;
-@@ -2145,8 +2625,11 @@
+@@ -2145,8 +2621,10 @@
        shadow_value[i] = '0;
        shadow_known[i] = 1'b0;
      end
 -    for (int i = 0; i < 64; i++)
+-      count_history[i] = 0;
 +    for (int i = 0; i < 64; i++) begin
-       count_history[i] = 0;
 +      count_early_history[i] = 0;
 +      count_late_history[i] = 0;
 +    end
      for (int i = 0; i < 8; i++) begin
        ring_history_valid[i] = 1'b0;
        ring_history_data[i] = '0;
-@@ -2158,18 +2641,14 @@
+@@ -2158,18 +2636,14 @@
        pass_latency_seen[i] = 0;
      $display("INFO run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
  

@@ -357,3 +357,19 @@ recorded.
      - 2,592
      - 9,328.3
      - ``route-13.rst``
+
+Bench runs that changed no layout have their own records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - What it decided
+     - Record
+   * - count-check
+     - 8f9b79b with ``eco/rtl.patch`` (release 1.2.2)
+     - release 1.2.2's bench holds every ``tile_count`` read to five ring
+       cycles and reads the count right after each ring reset; bench 16 of
+       16, mutants 30 of 30 and 20 of 20 in three draws, gatesim 24 of 24
+     - ``count-check.rst``

@@ -97,7 +97,7 @@ reason = "sticky status flags and the core-reset level, each read by the ring as
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.tile_count_gray"]
-reason = "Gray-coded tile count, one bit changing per completed tile and several as a core reset ends, which the ring takes only when two successive samples agree; the core_reset run checks every read against the count at most five ring cycles before it, and reads during a core reset against the count at the reset, with resets from 4 cycles before to 31 cycles after a tile_done, at power-up and with a ring reset inside a core reset"
+reason = "Gray-coded tile count, one bit changing per completed tile and several as a core reset ends, which the ring takes only when two successive samples agree; every run holds every read to the counts of the five ring cycles before the edge that samples it, and accepts 0 in its place only during a core reset that a ring reset overlaps; core_reset reads it during and after resets from 4 cycles before to 31 cycles after a tile_done, at power-up and with a ring reset inside a core reset, and ring_reset reads it at the first edge that takes a packet after each ring reset"
 
 [[crossing]]
 scheme = "qualified"

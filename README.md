@@ -30,8 +30,13 @@ its database, then release 1.2.1's, then release 1.2.2's. One run of the steps
 of `make signoff` from an empty work folder read SIGNOFF PASS for release 1.1
 and release 1.2.2 with every own check passing, and the release bars on the
 ECO'd database (`signoff run signoff/rast_tone.toml --release`) read
-SIGNOFF PASS, 31 passed, record 17 of 17. Release 1.2.1 (commit 617e361, run route-12) and release
-1.2 (commit f25b7b0, run route-11) are superseded.
+SIGNOFF PASS, 31 passed, record 17 of 17. After route-13 the bench of
+release 1.2.2 was narrowed, with no change to the design: every read of
+`tile_count` is held to the five ring cycles of the interface manual, and the
+count is read right after each ring reset. The bench, coverage, mutants and
+gate simulation passed again on the release's RTL and route-13's netlists
+(`runs/count-check.rst`). Release 1.2.1 (commit 617e361, run route-12) and
+release 1.2 (commit f25b7b0, run route-11) are superseded.
 
 Release 1.1 (commit 41d815b, sign-off run route-10 at commit b23b992)
 takes back the area and power of release 1.0's hold repair: 2,577 hold cells
@@ -55,12 +60,14 @@ off release 1.2.2 on the twice ECO'd database with `signoff/rast_tone.toml`,
 and of the bench and CI on the patched RTL. The
 release 1.1 and 1.2.2 targets are the project's own (`[[goal]]` entries in the
 two configurations and the own checks `hold_cells`, `liberty` and
-`coupling`).
+`coupling`). The bench, coverage, mutant and gate simulation figures of
+release 1.2.2 are those of count-check (`runs/count-check.rst`), whose bench
+is the current `eco/tb.patch`.
 
 | Target | Limit | Result, release 1.2.2 | From |
 |---|---|---|---|
 | Verdict of the release 1.2.2 configuration | SIGNOFF PASS, `frozen` included, every own check passing | SIGNOFF PASS, 30 passed; every own check passing, `coupling` among them | route-13 |
-| `tile_count` read during a core reset | the count at the reset, within five ring cycles of lateness (interface manual, Ring registers) | met in every read of the bench, with resets from 4 cycles before to 31 cycles after a `tile_done`; release 1.2.1's RTL fails the same run | bench, run `core_reset`; `runs/route-13.rst` |
+| `tile_count` reads | the count at most five ring cycles before the read, and the count at the reset during a core reset (interface manual, Ring registers) | met in every read of the bench, with core resets from 4 cycles before to 31 cycles after a `tile_done` and a read right after each ring reset; release 1.2.1's RTL fails both `core_reset` entries | bench, runs `core_reset` and `ring_reset`; `runs/route-13.rst`, `runs/count-check.rst` |
 | Coupling between the `clk` and `ring_clk` trees | at most release 1.1's (1.66 fF) | 0.79 fF | route-13, own check `coupling` |
 | `clk` pin capacitance of the timing models | within 1% of release 1.1's 17.22 fF (slow) and 17.68 fF (fast) | 17.29 and 17.75 fF (+0.45%) | route-13, own check `coupling` |
 | Equivalence and RTL comparison | ECO'd netlist against the synthesized patched RTL | pass (110 of 28,406 RTL compare points on random cycles) | route-13, sign-off |
@@ -74,8 +81,8 @@ two configurations and the own checks `hold_cells`, `liberty` and
 | Power on the workload | below 77.0 mW | 75.96 mW: clock tree 7.45, registers 10.74, logic 11.82, SRAMs 45.95 (an estimate) | route-13, sign-off |
 | Static IR drop | ≤ 3% per rail | 1.35% on the worse rail (an estimate: SRAMs at their stated full-rate power) | route-13, sign-off |
 | DRC, LVS, routing | clean | clean (DRC on the windows that signoff draws) | route-13, sign-off |
-| Gate simulation, coverage | pass, ≥ 90% | pass; 99.6% lines, 99.3% branches | route-13, sign-off; CI |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 in the default draw on both releases' benches | route-13, sign-off; CI |
+| Gate simulation, coverage | pass, ≥ 90% | pass; 99.6% lines, 99.3% branches | count-check; CI |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 in the default draw and those of seeds 2 and 3 | count-check; route-13 for release 1.1; CI |
 | Throughput, workload tile (6,144 edges) | ≤ 6,200 cycles between `tile_done` | 6,156 cycles, at tone 0 and tone 1 | bench, runs `workload` and `tone_workload` |
 | Passthrough latency | exactly 2 cycles | 2 cycles | same runs |
 | Edge-bin read to tile-buffer write | ≤ 11 cycles | 11 cycles: the XOR sits before the word register, and no stage is added | `handoff/latency_record.csv`, RTL assertion |
@@ -143,9 +150,10 @@ Closed:
   `make signoff` (route-12) read SIGNOFF PASS for releases 1.1 and 1.2.1 with
   every own check passing (`runs/eco-9.rst`, `runs/route-12.rst`).
 - Release 1.2.2: the crossing of `tile_count` mended in the patched RTL
-  (`eco/rtl.patch`), the bench's check of reads during a core reset narrowed
-  to the count at the reset with a sweep of resets around a `tile_done`
-  (`eco/tb.patch`), the count ECO on release 1.2.1's routed database
+  (`eco/rtl.patch`), the bench's check of every `tile_count` read narrowed
+  to the five ring cycles of the interface manual, with a sweep of core
+  resets around a `tile_done` and a read at the first edge after each ring
+  reset (`eco/tb.patch`, `runs/count-check.rst`), the count ECO on release 1.2.1's routed database
   (`flow/count_eco.tcl`, with the procedures both ECOs share in
   `flow/eco_lib.tcl`), and one run of the steps of `make signoff` (route-13)
   that read SIGNOFF PASS for releases 1.1 and 1.2.2 with every own check
@@ -179,9 +187,10 @@ Open, and known weaknesses:
   check of release 1.2.2 compares only the LEF abstract, with release 1.1's.
 - Release 1.1 keeps the `tile_count` fault that release 1.2.2 mends, and its
   `core_reset` run accepts any count of the 12 ring cycles before a read, so
-  it does not check the rule. The release 1.2.2 bench checks reads outside a
-  core reset against the same 12-cycle window, wider than the five cycles of
-  the interface manual, and runs at 16 lanes only.
+  it does not check the rule. The release 1.2.2 bench runs at 16 lanes only,
+  and its synchronizers always settle at the second edge, so a ring copy one
+  ring cycle later than the design still passes its five-cycle check of
+  `tile_count` (`runs/count-check.rst`).
 - The count ECO finds the Gray register's gates and the ring copy's enable by
   their structure in release 1.1's netlist and stops where it differs. It has
   run on one database.
