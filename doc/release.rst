@@ -102,7 +102,7 @@ at the first edge after each ring reset (``runs/count-check.rst``).
        Release 1.1 on the rebuilt start: SIGNOFF PASS, 29 passed, every own
        check passing, its views equal to the committed ones
    * - bench after the release
-     - count-check: the narrowed bench on the release's RTL and on route-13's
+     - count-check: the narrowed bench of commit d92d82b on the release's RTL and on route-13's
        netlists, bench 16 of 16, coverage 99.56% of lines, mutants 30 of 30
        and 20 of 20 in the default draw and those of seeds 2 and 3, gatesim
        24 of 24 (``runs/count-check.rst``)

@@ -1,7 +1,8 @@
 count-check
 ===========
 
-Runs of release 1.2.2's bench after route-13, on the release's RTL
+Runs of release 1.2.2's bench (``eco/tb.patch`` of commit d92d82b) after
+route-13, on the release's RTL
 (``eco/rtl.patch``) and route-13's netlists, with ``signoff run
 signoff/rast_tone.toml`` at 12 threads on the 15-core machine, in the main
 checkout's work folder that route-13 had left. Neither the

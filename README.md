@@ -61,8 +61,8 @@ and of the bench and CI on the patched RTL. The
 release 1.1 and 1.2.2 targets are the project's own (`[[goal]]` entries in the
 two configurations and the own checks `hold_cells`, `liberty` and
 `coupling`). The bench, coverage, mutant and gate simulation figures of
-release 1.2.2 are those of count-check (`runs/count-check.rst`), whose bench
-is the current `eco/tb.patch`.
+release 1.2.2 are those of count-check (`runs/count-check.rst`), with the
+bench of commit d92d82b.
 
 | Target | Limit | Result, release 1.2.2 | From |
 |---|---|---|---|
